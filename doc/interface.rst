@@ -1,0 +1,102 @@
+Toadflax-DEMOD interface
+========================
+
+This page lists what you see at the ports and registers of ``toadflax_demod``. The
+behaviour behind them is in the specification (*Toadflax-DEMOD specification*).
+
+Ports
+-----
+
+==================  =====  ========  ======  ==========================================
+Port                Dir    Clock     Edge    Function
+==================  =====  ========  ======  ==========================================
+``clk``             in     --        south   core clock, 78 MHz
+``rst_n``           in     async     south   core reset, active low
+``s_axis_tdata``    in     core_clk  west    sample: I in [11:0], Q in [27:16], signed
+``s_axis_tvalid``   in     core_clk  west    sample valid
+``s_axis_tready``   out    core_clk  west    sample accepted when high with tvalid
+``bit_data``        out    core_clk  east    16 decided bits, 8 symbols
+``bit_valid``       out    core_clk  east    word valid
+``bit_ready``       in     core_clk  east    word accepted when high with bit_valid
+``apb_clk``         in     --        south   APB clock, 25 MHz, asynchronous to clk
+``apb_rst_n``       in     async     south   APB reset, active low
+``apb_psel``        in     apb_clk   south   APB select
+``apb_penable``     in     apb_clk   south   APB enable
+``apb_pwrite``      in     apb_clk   south   APB write
+``apb_paddr``       in     apb_clk   south   byte address [11:0], word aligned
+``apb_pwdata``      in     apb_clk   south   write data
+``apb_prdata``      out    apb_clk   south   read data
+``apb_pready``      out    apb_clk   south   high in every access phase, low in reset
+``apb_pslverr``     out    apb_clk   south   error response
+``irq``             out    apb_clk   south   level interrupt, high while an enabled
+                                             status bit is set
+``scan_en``         in     --        south   scan shift enable, 0 in function
+``test_mode``       in     --        south   reset synchronizer bypass, 0 in function
+``scan_in[8:0]``    in     --        south   scan chain inputs
+``scan_out[8:0]``   out    --        south   scan chain outputs
+==================  =====  ========  ======  ==========================================
+
+Sample port
+-----------
+
+A sample is accepted in every cycle in which ``s_axis_tvalid`` and ``s_axis_tready``
+are both high. The demodulator expects two samples a symbol at a nominal amplitude of
+1024. ``s_axis_tready`` is low during the core reset and while the sample FIFO is full,
+which includes every stall of the symbol pipeline.
+
+Bit port
+--------
+
+A word leaves in every cycle in which ``bit_valid`` and ``bit_ready`` are both high.
+``bit_data`` holds eight symbols, the earliest in bits [1:0], each as the Gray code of
+its symbol value: -3 is 00, -1 is 01, +1 is 11 and +3 is 10. ``bit_data`` and
+``bit_valid`` are stable while ``bit_valid`` is high and ``bit_ready`` is low.
+``bit_valid`` is low during the core reset. After a core reset the first word holds
+symbols 0 to 7 of the samples that arrive after the reset.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reserved bits read 0. An access to an unmapped
+address, a write to a read-only register, and any access to a status register
+(0x020 to 0x03C) while the core alone is in reset complete with ``apb_pslverr`` high
+and do nothing. Every access completes in its first access-phase cycle.
+
+======  =================  ======  ============  =========================================
+Offset  Name               Access  Reset         Fields
+======  =================  ======  ============  =========================================
+0x000   ID                 RO      0x54460100    identifier
+0x004   CTRL               RW      0x00000007    [0] carrier loop enable,
+                                                 [1] timing loop enable,
+                                                 [2] index loop enable
+0x008   CARRIER_GAIN       RW      see below     [3:0] KP, [11:8] KI
+0x00C   TIMING_GAIN        RW      see below     [3:0] TKP, [11:8] TKI
+0x010   INDEX_THRESHOLD    RW      see below     [23:0] INDEX_THRESHOLD, signed
+0x014   IRQ_ENABLE         RW      0x00000000    [0] index correction, [1] output stall
+0x018   IRQ_STATUS         W1C     0x00000000    [0] index correction, [1] output stall
+0x020   STATUS             RO      0x00000000    [0] pipeline held for the output buffer
+0x024   SYMBOL_COUNT       RO      0x00000000    decision words written since the core
+                                                 reset
+0x028   BEST_METRIC        RO      0x00000000    [15:0] overall best path metric,
+                                                 [20:16] its state
+0x02C   CARRIER_FREQ       RO      0x00000000    [23:0] carrier integrator F, sign
+                                                 extended to 32 bits
+0x030   TIMING_FREQ        RO      0x00000000    [23:0] timing integrator T, sign
+                                                 extended to 32 bits
+0x034   INDEX_CORRECTIONS  RO      0x00000000    [15:0] index corrections
+0x038   BLOCK_COUNT        RO      0x00000000    [15:0] output blocks written
+0x03C   STALL_COUNT        RO      0x00000000    slots lost after the first symbol, to
+                                                 input starvation or output hold
+======  =================  ======  ============  =========================================
+
+The default gains and threshold are the constants ``DEFAULT_CARRIER_KP``,
+``DEFAULT_CARRIER_KI``, ``DEFAULT_TIMING_KP``, ``DEFAULT_TIMING_KI`` and
+``DEFAULT_INDEX_THRESHOLD`` of the generated table package.
+
+Control registers (0x004 to 0x010) are held in the APB domain. A write reaches the
+core within 6 core cycles and takes effect at the next symbol that uses it. Status
+registers (0x020 to 0x03C) read the latest snapshot, which the core takes as a whole,
+so the fields of one read always belong to one snapshot.
+
+IRQ_STATUS bits are set by core events and cleared by writing 1. A set and a clear in
+the same APB cycle leave the bit set.

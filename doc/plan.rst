@@ -1,0 +1,369 @@
+Toadflax-DEMOD specification
+============================
+
+Toadflax-DEMOD is a 32-state trellis demodulator for ARTM Tier II multi-h CPM. It
+takes 12-bit complex samples at two per symbol from the digital down-converter and
+delivers decided bits, two per symbol, to the LDPC decoder. Tier II alternates the
+modulation indices 4/16 and 5/16 on quaternary symbols with a three-symbol raised-cosine
+(3RC) frequency pulse. The demodulator truncates the pulse to one symbol and carries
+the previous two symbols of each survivor as decision feedback, so a trellis state is
+the phase index ``k`` (phase kπ/16, k = 0..31).
+
+The block is one flat level, ``toadflax_demod``, built on sky130_fd_sc_hd restricted
+to the approved cell subset, with six SRAM macros. This document is the specification
+that the RTL, the reference model and the testbench are written from. Ports and
+registers are tabulated in the interface document (*Toadflax-DEMOD interface*).
+
+Rates and sizing
+----------------
+
+The ACS unit count ``ACS_UNITS`` is 8. A symbol takes four cycles of ``core_clk``
+(one *symbol slot*), so at 78 MHz the block sustains 19.5 Msym/s and 39 Mbit/s. The
+exact ceiling at the 12.82 ns period is 2 bits / (4 x 12.82 ns) = 39.0016 Mbit/s.
+
+Units
+-----
+
+==================  ==============================================================
+Instance            Function
+==================  ==============================================================
+``u_sequencer``     symbol slot counter, run, stall and idle-slot control
+``u_input``         AXI4-Stream skid buffer and sample FIFO, cubic Farrow
+                    interpolator with timing NCO, carrier derotator, index
+                    sequence, sample-memory writes and detector reads
+``u_bmu``           64 correlators for the current index, per-branch select,
+                    phase projection, registered branch-metric bus
+``u_acs_array``     8 ACS units, double-banked path metrics and survivor
+                    symbols, decision word, best-state select, set offset
+``u_regex``         register exchange, 8 symbols deep, tracking decision
+``u_traceback``     decision-memory writer, traceback, block reversal
+``u_out_fifo``      output buffer control and the bit port
+``u_loops``         carrier, timing and index detectors, loop filters
+``u_regs``          APB register file, clock-domain crossings, interrupt
+==================  ==============================================================
+
+The SRAM wrappers stand at the top level as ``u_sample_mem_a``, ``u_sample_mem_b``,
+``u_decision_mem_lo``, ``u_decision_mem_hi``, ``u_out_mem_lo`` and ``u_out_mem_hi``.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer. ``x >>> n`` is an arithmetic shift right
+(floor division by 2^n). ``round(v)`` means floor(v + 0.5). ``sat(v, lo, hi)`` clamps.
+``wrap16(v)`` keeps the low 16 bits and reads them as signed. Symbol codes ``d`` are
+0..3 for the symbol values ``a = 2d - 3`` (-3, -1, +1, +3). The index numerator ``m``
+is 4 or 5; an index bit of 1 means m = 5.
+
+=====================  ========  ===========================================
+Quantity               Width     Range or scale
+=====================  ========  ===========================================
+input sample x         12 s      nominal amplitude 1024
+interpolated y         12 s      saturated
+derotated r            12 s      saturated; stored as 16 s in the sample memory
+BMU sample u           10 s      r >>> 2
+coefficient C, S       6 s       round(31 cos), round(31 sin)
+sine table             8 s       round(127 cos), round(127 sin), 256 angles
+correlation zI, zQ     13 s      
+branch metric BM       14 s      13 s projection plus the set offset
+path metric            16        wraps; compared by wrapped difference
+detector terms e       12 s      per sample
+carrier error e_c      13 s
+timing error e_t       14 s
+loop integrators F, T  24 s      saturated
+carrier step ω         16        wraps, units of 2π/65536 per sample
+timing step δ          14 s      -8192..8191, units of 2^-16 input samples
+=====================  ========  ===========================================
+
+Symbol-level behaviour
+----------------------
+
+The reference model and the RTL agree at this level. Symbols are numbered
+j = 0, 1, 2, ... from the release of the core reset. Every rule below is written in
+symbols, and the pipeline holds as a whole during stalls, so stalls never change a
+value.
+
+Index sequence
+~~~~~~~~~~~~~~
+
+Symbol 0 has m = 4. Each later symbol has the other index, ``m_j = 9 - m_(j-1)``,
+unless an index correction makes it a repeat, ``m_j = m_(j-1)`` (see `Index loop`_).
+
+Interpolator
+~~~~~~~~~~~~
+
+Input samples x[0], x[1], ... arrive in order. The interpolator makes two outputs a
+symbol, k = 2j and 2j + 1, with a base index ``b`` and a 16-bit fraction ``mu``, both 0
+after reset. For each output, with δ the timing step of symbol j::
+
+    acc = mu + 65536 + δ
+    b   = b + (acc >> 16)          # 0, 1 or 2 new input samples
+    mu  = acc & 0xFFFF
+    y_k = farrow(x[b-1], x[b], x[b+1], x[b+2], mu >> 8)
+
+The cubic Farrow interpolator is a Catmull-Rom spline on I and Q separately, with the
+8-bit fraction ``f``::
+
+    v = -xm1 + 3*x0 - 3*x1 + x2               # 2 c3
+    v = ((v * f) >>> 8) + (2*xm1 - 5*x0 + 4*x1 - x2)
+    v = ((v * f) >>> 8) + (x1 - xm1)
+    v = (v * f) >>> 8
+    y = sat((v >>> 1) + x0, -2048, 2047)
+
+The first output therefore uses x[0] to x[3] with f = 0 and equals x[1].
+
+Derotator
+~~~~~~~~~
+
+A 16-bit phase accumulator θ, 0 after reset, rotates each output by e^(-jθ) with a
+256-entry table, ``i = θ >> 8``, ``cs = round(127 cos(2πi/256))`` and
+``sn = round(127 sin(2πi/256))``::
+
+    rI = sat((yI*cs + yQ*sn) >>> 7, -2048, 2047)
+    rQ = sat((yQ*cs - yI*sn) >>> 7, -2048, 2047)
+    θ  = (θ + ω_j) mod 65536          # after each of the symbol's two outputs
+
+The BMU sample is ``u = r >>> 2``.
+
+Sample memories
+~~~~~~~~~~~~~~~
+
+Symbols of index 4 store their two derotated samples in ``u_sample_mem_a`` and those
+of index 5 in ``u_sample_mem_b``, as the word ``{rQ[15:0], rI[15:0]}`` (each sign
+extended) at address ``{n_m[7:0], s}``. ``n_m`` counts the symbols of that index since
+reset, and s is the sample number. While symbol j is written, the detector reads the
+two words at ``{n_m - 4, s}`` of the same memory. When the indices have alternated for
+the last eight symbols these are the samples of symbol j - 8. Around an index repeat
+they are not, and the model reproduces the same reads.
+
+Correlators
+~~~~~~~~~~~
+
+For symbol j with index m, the correlators use the coefficient table of m. A
+coefficient is defined for the three symbols that shape the phase in the symbol
+interval, (d0, d1, d2) for symbols j, j - 1 and j - 2, and for the sample s::
+
+    q(t)  = t/6 - sin(2πt/3)/(4π)                 # t in symbols
+    c0[s] = 2 q(s/2)
+    c1[s] = 2 q(1 + s/2) - 1
+    c2[s] = 2 q(2 + s/2) - 1
+    ψ     = (π/16) (m a0 c0[s] + (9 - m) a1 c1[s] + m a2 c2[s])
+    C     = round(31 cos ψ)
+    S     = round(31 sin ψ)
+
+The correlator for (d0, d1, d2) sums both samples before the shift::
+
+    zI = (Σ_s uI_s C_s + uQ_s S_s) >>> 4
+    zQ = (Σ_s uQ_s C_s - uI_s S_s) >>> 4
+
+The table is generated by the model's table script and committed as an RTL package.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+State p after symbol j - 1 goes under the symbol code d to the state
+``(p + m_j a) mod 32``. Its branch uses the correlation named by d and by the
+survivor symbols of p, ``z(d, sv1[p], sv2[p])``, and projects it onto the phase of p
+with ``Cp = round(31 cos(πp/16))`` and ``Sp = round(31 sin(πp/16))``::
+
+    BM = ((zI*Cp + zQ*Sp) >>> 6) + offset
+
+The offset is 128 on the branches out of the lagging set, and 0 otherwise (see
+`Parity sets`_).
+
+ACS
+~~~
+
+Every state s gets four candidates, one for each code d, from the predecessor
+``p_d = (s - m_j a) mod 32``::
+
+    cand_d = (pm[p_d] + BM_d) mod 65536
+
+The compare uses the wrapped difference, ``x beats y`` when wrap16(x - y) > 0, in a
+fixed tree: w01 is 1 if cand_1 beats cand_0, else 0; w23 is 3 if cand_3 beats cand_2,
+else 2; the winner is w23 if cand_w23 beats cand_w01, else w01. State s then takes
+the new metric cand_win, the decision d = win, and the survivor symbols
+``sv1[s] = win``, ``sv2[s] = sv1[p_win]``. Path metrics, survivor symbols and register
+exchange contents are 0 after reset.
+
+Parity sets
+~~~~~~~~~~~
+
+A branch under m = 5 changes the parity of the state and a branch under m = 4 keeps
+it. With P_j the parity of the number of index-5 symbols among symbols 0..j, the
+label ``L = s[0] xor P_j`` of a state s after symbol j is the same along every path,
+so the states form two sets of 16 that never meet in an ACS.
+
+After each symbol the best metric of each set is found by a balanced tree over its 16
+states in increasing state order, where the right operand wins only if it beats the
+left. The overall best is the best of label 1 if it beats the best of label 0, else
+the best of label 0. The lag flag is then set from ``g = wrap16(best0 - best1)``:
+label 1 lags if g > 16384, label 0 lags if g < -16384, and neither lags otherwise.
+The flag computed after symbol j sets the offsets of symbol j + 3; symbols 0 to 2 get
+none.
+
+Register exchange
+~~~~~~~~~~~~~~~~~
+
+Each state holds eight symbol codes in a 16-bit word, the newest in bits [1:0]. After
+symbol j, ``R[s] = ((R[p_win] << 2) | win) & 0xFFFF``. For j >= 7 the tracking
+decision of symbol n = j - 7 is taken from the overall best state B after symbol j:
+its code is ``R[B][15:14]``, and the state before symbol n is::
+
+    p = (B - Σ_(i=0..7) m_(j-i) a(R[B][2i+1:2i])) mod 32
+
+Detectors
+~~~~~~~~~
+
+The detector of symbol n uses its tracking decision d0, the two previous tracking
+decisions d1 and d2 (0 before there are any), the state p, m = m_n, and the two
+samples read back for it (u = r >>> 2)::
+
+    wI  = (uI*Cp + uQ*Sp) >>> 5
+    wQ  = (uQ*Cp - uI*Sp) >>> 5
+    e_s = (wQ*C_s - wI*S_s) >>> 5          # coefficient of (m, d0, d1, d2, s)
+    e_c = e_0 + e_1
+    F_0 = 3 ((9 - m) a1 + m a2)
+    F_1 = m a0 + 4 (9 - m) a1 + m a2
+    e_t = (e_0*F_0 + e_1*F_1) >>> 6
+
+Loop filters
+~~~~~~~~~~~~
+
+Both loops are second order. A disabled loop takes its error as 0. After the
+detector of symbol n::
+
+    F = sat(F + ((e_c*256) >>> KI), -2^23, 2^23 - 1)
+    ω = wrap16((F >>> 8) + (e_c >>> KP))
+    T = sat(T - ((e_t*256) >>> TKI), -2^23, 2^23 - 1)
+    δ = sat((T >>> 8) - (e_t >>> TKP), -8192, 8191)
+
+Symbol j uses the ω and δ of the update from the detector of symbol j - 13. Symbols 0
+to 12 use 0.
+
+Index loop
+~~~~~~~~~~
+
+The overall best metric grows by the branch metric of the decided path. With the
+wrong index alignment the reference phases do not follow the signal, and the growth
+falls. After each symbol j, ``W = W + wrap16(best_j - best_(j-1))`` (best_(-1) = 0). At
+each symbol with j mod 64 = 63 the window closes: if the hold-off count is above 0 it
+is decremented; otherwise, if the index loop is enabled and W < INDEX_THRESHOLD, a
+correction is made, the hold-off count is set to 2 and the correction count
+increments. W is then cleared. The hold-off count is 1 after reset, so the first
+window is never judged. A correction at window end j makes symbol j + 6 repeat the
+index of symbol j + 5.
+
+Traceback and output
+~~~~~~~~~~~~~~~~~~~~
+
+The decision word of symbol j is written at address j mod 256, states 0-15 in
+``u_decision_mem_lo`` and 16-31 in ``u_decision_mem_hi``, with state s in bits
+[2(s mod 16)+1 : 2(s mod 16)]. Output block b holds symbols 64b to 64b + 63. Its
+traceback starts once symbol T = 64b + 159 is written, from the overall best state
+after T, and runs for j = T down to 64b::
+
+    d = decision of the current state in the word of symbol j
+    if j < 64b + 64: output symbol j is d
+    state = (state - m_j a(d)) mod 32
+
+Output word w of block b holds symbols 64b + 8w to 64b + 8w + 7, symbol 64b + 8w + i
+in bits [2i+1:2i] as the Gray code ``d xor (d >> 1)``. Words leave the bit port in
+block order and word order. The output buffer is a ring of 1024 words at address
+(8b + w) mod 1024, and a block becomes readable once all its eight words are written.
+
+Cycle schedule
+--------------
+
+A symbol slot has cycles 0 to 3. The sequencer decides in cycle 3 what the next slot
+does: it runs, it stalls (every symbol-rate register holds) or it is an idle slot
+(the same, except that the branch-metric select and projection recompute). Every
+per-symbol value that passes between units is loaded at the end of a running slot and
+held for the next running slot.
+
+======  ====================================================================
+Slot    Work on symbol j
+======  ====================================================================
+j - 1   interpolator pipeline starts with the ω and δ of symbol j
+j       interpolation, derotation, sample-memory writes; BMU samples loaded
+j + 1   correlators; select and projection of the first two classes
+j + 2   ACS pass, one class a cycle, in the order of the class table
+j + 3   decision word, best-state select, lag flag, register exchange
+j + 4   tracking decision of symbol j - 7; index detector
+======  ====================================================================
+
+Unit j of the ACS array handles state 4j + c in the cycle of class c = k mod 4.
+Branch metrics are selected two cycles ahead of the class's ACS cycle and projected
+one cycle ahead. The class order repeats over four symbols:
+
+=========  =======  ============
+Symbol     Index    Class order
+=========  =======  ============
+4i         4/16     1, 3, 0, 2
+4i + 1     5/16     0, 2, 1, 3
+4i + 2     4/16     0, 2, 1, 3
+4i + 3     5/16     1, 3, 0, 2
+=========  =======  ============
+
+The row counts symbols from the last restart. An index repeat restarts the rotation at
+the first row of the repeated index (row 4i for m = 4, row 4i + 1 for m = 5), after
+one idle slot. With this order every survivor symbol that a select reads was written
+at least one cycle before. The schedule script in ``model/`` checks this exhaustively.
+
+The tracking decision of symbol n is loaded at the end of slot n + 10 and used by the
+detector in slot n + 11; the loop update is loaded at the end of slot n + 11, and the
+interpolator pipeline of symbol n + 13 starts in slot n + 12. From the interpolator
+output of symbol n to the derotation that its correction reaches is at most 56 cycles,
+the bound of 8 symbols plus 24 cycles.
+
+Memories and port slots
+-----------------------
+
+Each macro is used through port 0, one access a cycle. Port 1 is deselected.
+Read data is registered in the wrapper in the cycle after the read, by a register
+that the pipeline stall does not gate.
+
+================================  ===============================================
+Memory                            Accesses
+================================  ===============================================
+``u_sample_mem_a`` / ``_b``       the memory of symbol j's index, in slot j: writes
+                                  of samples 0 and 1 and the two detector reads
+``u_decision_mem_lo`` / ``_hi``   one write a symbol; the traceback reads in every
+                                  other cycle, stalled or not
+``u_out_mem_lo`` / ``_hi``        eight writes a block from the traceback; reads
+                                  for the bit port in the remaining cycles
+================================  ===============================================
+
+The pipeline stalls at a slot boundary when the next slot would write a decision word
+over one that an unfinished traceback still needs, that is when the symbols written
+less 64 times the oldest unfinished block reach 248. A traceback starts only when the
+output buffer has eight free words.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========  ========  ========
+Clock     Port         func      shift
+========  ===========  ========  ========
+core_clk  ``clk``      12.82 ns  40 ns
+apb_clk   ``apb_clk``  40 ns     40 ns
+========  ===========  ========  ========
+
+The clocks are asynchronous. ``rst_n`` and ``apb_rst_n`` are asserted asynchronously and
+released through two-flop reset synchronizers, which ``test_mode`` bypasses.
+
+Control registers live in the APB domain and cross to the core as held values,
+qualified by a toggle through a synchronizer. Status crosses back as a snapshot with
+request and acknowledge, and the core takes a new snapshot only after the acknowledge
+has returned. The core's copy of the control registers is reset by ``apb_rst_n``
+synchronized to ``core_clk``, and the APB copy of the status by ``rst_n`` synchronized
+to ``apb_clk``. A core reset alone therefore keeps the programmed control, and an APB
+reset alone returns the core's control copy to its defaults within 3 core cycles.
+
+While the core is in reset, ``s_axis_tready`` and ``bit_valid`` are low. While the APB
+domain is in reset, ``apb_pready`` is low. An APB access to a status register while the
+core alone is in reset completes with ``apb_pslverr`` high.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1,
+with both clocks at 25 MHz. There are nine scan chains, 0 to 7 in ``core_clk`` and 8 in
+``apb_clk``. Clock gates are sdlclkp cells in the ``clock_gate`` wrapper with
+``scan_en`` on the test enable.

@@ -1,0 +1,57 @@
+// Output buffer memory wrapper
+module sram_8x1024 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        request,
+  input  logic        write,
+  input  logic [9:0]  address,
+  input  logic [7:0]  write_data,
+  output logic [7:0]  read_data
+);
+
+  logic [7:0] macro_dout;
+  logic [7:0] unused_dout1;
+  logic        read_pending;
+  logic        capture_clk;
+
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~request),
+    .web0   (~write),
+    .wmask0 (1'b1),
+    .addr0  (address),
+    .din0   (write_data),
+    .dout0  (macro_dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (10'h000),
+    .dout1  (unused_dout1)
+  );
+
+  // Track the read issued last cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= request & ~write;
+    end
+  end
+
+  // Capture read data outside any pipeline gate, so a read in flight survives a stall
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_dout;
+    end
+  end
+
+endmodule
