@@ -1,0 +1,102 @@
+Toadflax-DEMOD design review
+============================
+
+The plan was reviewed against the requirements before any design work, by working
+concrete cases through it. Each row gives the failing case that was found, its
+severity, the fix now in the specification, and the test or run that covers it. The
+last column names the check exactly, and says where a check is not yet in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 25 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the branch-metric bus registered at both ends, metrics are selected two
+       cycles ahead. Under the order 0, 1, 2, 3 then 1, 0, 3, 2, class 1 in the first
+       cycle of an index-5 symbol reads states 6 and 18 of class 2 in the cycle they
+       are written, so 32 of 128 metrics of every index-5 symbol used stale
+       survivors. Select and projection in one cycle need about 12.3 ns at the slow
+       corner against 11.35 ns.
+     - serious
+     - Select registered two cycles ahead, projection registered at the ACS inputs,
+       and the four-symbol class order of the specification (Cycle schedule).
+     - Schedule script ``model/check_schedule.py`` (fails with ``--order old``);
+       trellis unit testbench, every bus branch metric against the model across both
+       kinds of index boundary; placed timing of the select and projection stages.
+   * - R2
+     - Survivor symbols had one bank. In an index-5 symbol class 1 is rewritten in
+       its first cycle, and class 2 later reads states 17 and 29 of class 1.
+     - serious
+     - Survivor symbols are double-banked with the path metrics.
+     - Trellis unit testbench, per-state survivor symbols and branch metrics against
+       the model over index-5 symbols.
+   * - R3
+     - The states form two closed parity sets whose best metrics drift apart by
+       about 2% of the symbol energy a symbol, so a wrapped compare across sets
+       inverts after about 4,300 symbols.
+     - serious
+     - Best-state select within each set, and an offset of 128 on the lagging set's
+       branch metrics when it trails by more than a quarter of the range.
+     - Bench run ``test=long_lock`` (over four inversion periods, every word against
+       the model); trellis unit testbench, lag flag and set bests against the model.
+   * - R4
+     - Toggle-qualified crossings reset by their own side's reset: a core reset after
+       two control writes left the core on defaults while APB read back the
+       programmed values.
+     - serious
+     - Each side of a crossing is reset by the domain that owns its data.
+     - Bench runs ``test=core_reset`` and ``test=apb_reset``, each after odd and even
+       numbers of control writes, and a control write followed by ``rst_n`` within
+       40 ns.
+   * - R5
+     - Vertical met4 straps crossed the SRAMs, whose met4 obstructions and supply
+       stripes they would short.
+     - serious
+     - Met4 straps stop at the macro halos; met5 straps at most 190 um apart cross
+       every macro twice per net and drop via4 onto its stripes.
+     - ``check_power_grid`` on each net in the flow; sign-off routing, macros and ir.
+   * - R6
+     - An index correction repeats an index, and at a 5 to 5 boundary class 1 reads
+       class-2 survivors in the cycle they are written.
+     - moderate
+     - One idle slot before the repeated symbol's ACS pass, and the class rotation
+       restarts at the row of the repeated index.
+     - Bench run ``test=wrong_index``; schedule script (fails with ``--no-idle``);
+       trellis unit testbench across an index repeat.
+   * - R7
+     - A status snapshot qualified by a toggle alone can be copied while a word that
+       changes every symbol is being rewritten.
+     - moderate
+     - Status crosses with request and acknowledge.
+     - Bench run ``test=status_reads``, back-to-back reads, each value one the core
+       held.
+   * - R8
+     - A stall that gates the SRAM read-capture registers loses the read in flight,
+       and a traceback driven by a held slot counter can starve.
+     - moderate
+     - Read capture outside the stall gate; the traceback takes the port in every
+       cycle without a write.
+     - Bench run ``test=backpressure`` (``bit_ready`` low for 34,000 cycles).
+   * - R9
+     - The per-branch select and projection need about 20,000 cells, which overfills
+       the band under column B at the planned 38,000 instances.
+     - moderate
+     - The first synthesis sets each unit's budget and the outline; ``u_bmu``
+       spreads under columns A and B.
+     - First synthesis report in the runs record; sign-off size check.
+   * - R10
+     - The throughput ceiling is 39.0016 Mbit/s, and a window that includes pipeline
+       fill reads 38.67 Mbit/s.
+     - moderate
+     - Throughput is measured over whole output blocks in steady state, and stalled
+       slots are counted.
+     - Bench run ``test=workload``: ``FIGURE throughput_mbps`` and ``STALL_COUNT``.
+
+The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
+driver meets. The flow times them against a run-time copy of the macro Liberty
+without that limit and sign-off lists them as macro pins.
