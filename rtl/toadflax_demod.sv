@@ -183,7 +183,75 @@ module toadflax_demod
   );
 
   // BEGIN trellis
-  trellis_placeholder u_trellis_placeholder ();
+  logic [ACS_UNITS-1:0][3:0][BRANCH_BITS-1:0] branch_metric;
+  logic [1:0]                                 acs_class;
+  logic                                       acs_index5;
+  logic                                       acs_valid;
+  logic [STATES-1:0][3:0]                     survivors_current;
+  logic [STATES-1:0][3:0]                     survivors_previous;
+  logic [1:0]                                 lag_flag;
+  logic                                       decision_valid;
+  logic [4:0]                                 early_state;
+
+  bmu u_bmu (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .slot_cycle         (slot_cycle),
+    .slot_run           (slot_run),
+    .slot_idle          (slot_idle),
+    .bmu_sample0_i      (bmu_sample0_i),
+    .bmu_sample0_q      (bmu_sample0_q),
+    .bmu_sample1_i      (bmu_sample1_i),
+    .bmu_sample1_q      (bmu_sample1_q),
+    .bmu_index5         (bmu_index5),
+    .bmu_repeat         (bmu_repeat),
+    .survivors_current  (survivors_current),
+    .survivors_previous (survivors_previous),
+    .lag_flag           (lag_flag),
+    .idle_request       (idle_request),
+    .branch_metric      (branch_metric),
+    .acs_class          (acs_class),
+    .acs_index5         (acs_index5),
+    .acs_valid          (acs_valid)
+  );
+
+  acs_array u_acs_array (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .slot_cycle         (slot_cycle),
+    .slot_run           (slot_run),
+    .branch_metric      (branch_metric),
+    .acs_class          (acs_class),
+    .acs_index5         (acs_index5),
+    .acs_valid          (acs_valid),
+    .survivors_current  (survivors_current),
+    .survivors_previous (survivors_previous),
+    .decision_word      (decision_word),
+    .decision_index5    (decision_index5),
+    .decision_valid     (decision_valid),
+    .early_state        (early_state),
+    .best_metric        (best_metric),
+    .best_state         (best_state),
+    .lag_flag           (lag_flag)
+  );
+
+  register_exchange u_regex (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .slot_cycle      (slot_cycle),
+    .slot_run        (slot_run),
+    .decision_word   (decision_word),
+    .decision_index5 (decision_index5),
+    .decision_valid  (decision_valid),
+    .early_state     (early_state),
+    .track_code      (track_code),
+    .track_phase     (track_phase),
+    .track_index5    (track_index5),
+    .track_valid     (track_valid)
+  );
   // END trellis
 
   loops u_loops (
