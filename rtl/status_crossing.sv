@@ -1,0 +1,94 @@
+// Status snapshot crossing
+module status_crossing #(
+  parameter int WIDTH = 32
+) (
+  input  logic             source_clk,
+  input  logic             source_rst_n,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] source_data,
+  input  logic             target_clk,
+  input  logic             target_rst_n,
+  output logic [WIDTH-1:0] target_data
+);
+
+  // Target side of the handshake
+  logic request;
+  logic acknowledge_seen;
+  logic copy;
+  logic copy_clk;
+
+  // Source side of the handshake
+  logic request_seen;
+  logic acknowledge;
+  logic capture;
+  logic capture_clk;
+  logic [WIDTH-1:0] snapshot;
+
+  // Raise a request whenever the last handshake has closed
+  always_ff @(posedge target_clk or negedge target_rst_n) begin
+    if (!target_rst_n) begin
+      request <= 1'b0;
+    end else if (request == acknowledge_seen) begin
+      request <= !acknowledge_seen;
+    end
+  end
+
+  synchronizer u_request_sync (
+    .clk   (source_clk),
+    .rst_n (source_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  // Capture every field in the same cycle and hold them until the next request
+  assign capture = request_seen && !acknowledge;
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (source_clk),
+    .enable      (capture || !source_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= source_data;
+    end
+  end
+
+  synchronizer u_acknowledge_sync (
+    .clk   (target_clk),
+    .rst_n (target_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  // Copy the held snapshot once the acknowledge has arrived
+  assign copy = request && acknowledge_seen;
+
+  clock_gate u_copy_gate (
+    .clk         (target_clk),
+    .enable      (copy || !target_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge target_rst_n) begin
+    if (!target_rst_n) begin
+      target_data <= '0;
+    end else begin
+      target_data <= snapshot;
+    end
+  end
+
+endmodule
