@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Reference model self-check"""
+import os
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+import gen_tables  # noqa: E402
+import tables as T  # noqa: E402
+import toadflax_model as model  # noqa: E402
+
+CASES = os.environ.get("TOADFLAX_CASES", os.path.join(ROOT, "tests", "cases"))
+SKIP_WORDS = 64
+
+
+def read_meta(name):
+    meta = {}
+    with open(os.path.join(CASES, name + ".meta")) as f:
+        for line in f:
+            key, _, value = line.partition("=")
+            meta[key.strip()] = value.strip()
+    return meta
+
+
+def test_table_package_is_current():
+    with open(os.path.join(ROOT, "rtl", "toadflax_tables_pkg.sv")) as f:
+        assert f.read() == gen_tables.generate(), "rerun model/gen_tables.py"
+
+
+def test_table_spot_values():
+    assert T.PROJ_C[0] == 31 and T.PROJ_S[8] == 31 and T.PROJ_C[16] == -31
+    assert T.COS_TABLE[0] == 127 and T.SIN_TABLE[64] == 127 and T.COS_TABLE[128] == -127
+    # Symbol j contributes nothing at its first sample
+    assert T.COEF_C[0, 0, 1, 1, 0] == T.COEF_C[0, 3, 1, 1, 0]
+
+
+def test_first_output_is_second_sample():
+    assert model.farrow(5, -7, 11, 13, 0) == -7
+    assert model.farrow(100, 200, 300, 400, 128) == 250
+
+
+def test_wrapped_compare():
+    assert model.beats(0x0001, 0xFFFF)
+    assert not model.beats(0x8000, 0x0000)
+    assert not model.beats(0x1234, 0x1234)
+
+
+def run_case(name):
+    samples = model.read_hex(os.path.join(CASES, name + ".in"))
+    demodulator = model.Demodulator()
+    demodulator.run(samples)
+    return demodulator
+
+
+def test_clean_case():
+    meta = read_meta("clean")
+    demodulator = run_case("clean")
+    words = demodulator.words
+    print("  clean: %d words, %d index corrections" % (len(words), demodulator.corrections))
+    assert len(words) == int(meta["words"]) == 8 * int(meta["blocks"])
+    assert words == model.read_hex(os.path.join(CASES, "clean.out")), "words differ from clean.out"
+    assert demodulator.corrections == 0, "index correction on the clean case"
+    errors, counted, shift = model.bit_errors(words, model.read_hex(os.path.join(CASES, "clean.bits")),
+                                              SKIP_WORDS)
+    print("  clean: %d bit errors of %d, shift %d" % (errors, counted, shift))
+    assert shift == 0 and errors == 0, "%d bit errors after acquisition" % errors
+
+
+def test_clean_status():
+    demodulator = run_case("clean")
+    rows = []
+    with open(os.path.join(CASES, "clean.status")) as f:
+        for line in f:
+            rows.append(tuple(int(v, 16) for v in line.split()))
+    assert rows == demodulator.status, "status rows differ from clean.status"
+    assert rows[-1][0] == len(rows)
+    assert rows[-1][5] == len(demodulator.words) // 8
+
+
+def test_schedule_check():
+    script = os.path.join(HERE, "check_schedule.py")
+    good = subprocess.run([sys.executable, script, "--length", "7"], capture_output=True)
+    assert good.returncode == 0, good.stdout.decode()
+    for option in (["--order", "old"], ["--no-idle"]):
+        bad = subprocess.run([sys.executable, script, "--length", "7"] + option,
+                             capture_output=True)
+        assert bad.returncode == 1, "schedule check passed with %s" % option
+
+
+def test_tracking_matches_decisions():
+    x = [model.unpack_sample(w) for w in model.read_hex(os.path.join(CASES, "noisy.in"))[:1200]]
+    demodulator = model.Demodulator()
+    for j in range(590):
+        demodulator.step(j, x)
+        if j < 7:
+            continue
+
+        # Trace the decisions back eight symbols from the tracked state
+        best = demodulator.status[-1][1] >> 16
+        state = best
+        codes = []
+        for i in range(j, j - 8, -1):
+            d = (demodulator.decisions[i] >> (2 * state)) & 3
+            codes.append(d)
+            state = (state - demodulator.index[i] * T.code_value(d)) % model.STATES
+        word = 0
+        for i, d in enumerate(codes):
+            word |= d << (2 * i)
+        assert demodulator.exchange[best] == word, "register exchange differs at symbol %d" % j
+        assert demodulator.track[j - 7] == (codes[-1], state), "tracking differs at %d" % j
+
+
+def test_traces_written():
+    samples = model.read_hex(os.path.join(CASES, "clean.in"))[:800]
+    demodulator = model.Demodulator(traces=True)
+    symbols = demodulator.run(samples)
+    with tempfile.TemporaryDirectory() as out:
+        model.write_outputs(demodulator, out)
+        for name in model.TRACE_COLUMNS:
+            with open(os.path.join(out, name)) as f:
+                lines = [line for line in f if not line.startswith("//")]
+            assert lines, name
+        with open(os.path.join(out, "metric.hex")) as f:
+            assert len([line for line in f if not line.startswith("//")]) == symbols
+
+
+def main():
+    global CASES
+    if len(sys.argv) > 2 and sys.argv[1] == "--cases":
+        CASES = sys.argv[2]
+    tests = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, fn in tests:
+        print("running %s" % name)
+        try:
+            fn()
+            print("  pass")
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print("  FAIL: %s: %s" % (type(error).__name__, error))
+    print("%d of %d tests passed" % (len(tests) - failed, len(tests)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
