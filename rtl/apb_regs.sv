@@ -83,6 +83,7 @@ module apb_regs
 
   // Bus phases and decode
   logic        setup_phase;
+  logic        capture_phase;
   logic        write_phase;
   logic        core_ready;
   logic        status_address;
@@ -174,6 +175,9 @@ module apb_regs
 
   // Decode the address
   assign setup_phase = apb_psel && !apb_penable;
+
+  // Take the response again while an access waits out the reset release
+  assign capture_phase = setup_phase || (apb_psel && apb_penable && !apb_pready);
   assign write_phase = apb_psel && apb_penable && apb_pwrite && apb_pready && !access_error;
 
   assign status_address  = (apb_paddr >= ADDRESS_STATUS) && (apb_paddr <= ADDRESS_STALL_COUNT) && (apb_paddr[1:0] == 2'b00);
@@ -217,7 +221,7 @@ module apb_regs
   // Register the response in the setup phase for a zero-wait access
   clock_gate u_read_gate (
     .clk         (apb_clk),
-    .enable      (setup_phase || !apb_domain_rst_n),
+    .enable      (capture_phase || !apb_domain_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -236,7 +240,7 @@ module apb_regs
     if (!apb_domain_rst_n) begin
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pslverr <= setup_phase && access_error;
+      apb_pslverr <= capture_phase && access_error;
     end
   end
 
