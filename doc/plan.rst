@@ -240,6 +240,17 @@ detector of symbol n::
 Symbol j uses the ω and δ of the update from the detector of symbol j - 13. Symbols 0
 to 12 use 0.
 
+The reset values of the gains were chosen with the reference model for a loop delay
+of 13 symbols (*Reference model*, section "Default loop settings"):
+
+===============  =====  ============================================
+Register field   Reset  Loop
+===============  =====  ============================================
+KP, KI           3, 11  carrier: damping 0.86, 0.0067 rad a symbol
+TKP, TKI         2, 12  timing: damping 0.67, 0.0013 rad a symbol
+INDEX_THRESHOLD  28800  index: see `Index loop`_
+===============  =====  ============================================
+
 Index loop
 ~~~~~~~~~~
 
@@ -252,6 +263,12 @@ correction is made, the hold-off count is set to 2 and the correction count
 increments. W is then cleared. The hold-off count is 1 after reset, so the first
 window is never judged. A correction at window end j makes symbol j + 6 repeat the
 index of symbol j + 5.
+
+Note that the window sum separates the two alignments by only about 4% at the nominal
+amplitude (30,242 against 28,929 without noise). The default threshold corrects a
+wrong start within a few windows and does not fire at 14 dB or above, but it fires in
+the right alignment in 3.9% of windows at 10 dB, and each false correction costs about
+three windows. Below about 12 dB you should clear CTRL[2] once the block has locked.
 
 Traceback and output
 ~~~~~~~~~~~~~~~~~~~~
@@ -314,6 +331,35 @@ detector in slot n + 11; the loop update is loaded at the end of slot n + 11, an
 interpolator pipeline of symbol n + 13 starts in slot n + 12. From the interpolator
 output of symbol n to the derotation that its correction reaches is at most 56 cycles,
 the bound of 8 symbols plus 24 cycles.
+
+Registers
+---------
+
+The APB register file holds the control registers (CTRL, CARRIER_GAIN, TIMING_GAIN,
+INDEX_THRESHOLD), the interrupt registers (IRQ_ENABLE, IRQ_STATUS), an identifier, and
+read-only status taken from the core (STATUS, SYMBOL_COUNT, BEST_METRIC,
+CARRIER_FREQ, TIMING_FREQ, INDEX_CORRECTIONS, BLOCK_COUNT, STALL_COUNT). Offsets,
+fields, reset values and error responses are tabulated in *Toadflax-DEMOD interface*,
+section "Registers".
+
+Throughput and latency
+----------------------
+
+=====================================  ============  ==================================
+Figure                                 Budget        Measured
+=====================================  ============  ==================================
+decided-bit rate, steady state         39.0 Mbit/s   39.0016 Mbit/s, no stalled slot,
+                                                     bench run ``test=workload``
+carrier loop, interpolator output to   56 cycles     54 cycles, front-end unit
+the derotation that its correction                   testbench
+reaches
+decision-memory depth in use           256 symbols   248 at most, by the hold rule
+=====================================  ============  ==================================
+
+The carrier loop's 56 cycles are the 8-symbol decision delay (32 cycles) and 24 cycles
+of pipeline. The schedule above uses 54: the tracking decision of symbol n leaves the
+register exchange in slot n + 10, the detector and loop filter take slot n + 11, and
+the interpolator pipeline of symbol n + 13 starts in slot n + 12.
 
 Memories and port slots
 -----------------------

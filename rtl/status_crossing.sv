@@ -66,6 +66,10 @@ module status_crossing #(
     end
   end
 
+  // The target may copy while the acknowledge is up, so the snapshot must not move then
+  snapshot_held : assert property (@(posedge source_clk) disable iff (!source_rst_n)
+    (acknowledge && request_seen) |=> $stable(snapshot));
+
   synchronizer u_acknowledge_sync (
     .clk   (target_clk),
     .rst_n (target_rst_n),
