@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/toadflax_func.sdc",
-      "constraints/toadflax_shift.sdc"
+      "constraints/toadflax_func.sdc"
     ]
   },
   "goal": {
