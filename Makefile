@@ -1,0 +1,131 @@
+# Toadflax-DEMOD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := toadflax_demod
+BUILD := build
+CELLS := $(BUILD)/cells
+SYNTH := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+THREADS ?= 6
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME THREADS
+
+# Sources, packages first
+PACKAGES := rtl/toadflax_pkg.sv rtl/toadflax_tables_pkg.sv
+TOP_RTL ?= rtl/$(TOP).sv
+RTL_FILES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv))
+SDC_FUNC := constraints/toadflax_func.sdc
+SDC_SHIFT := constraints/toadflax_shift.sdc
+
+# Kit views
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SLOW_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(CELLS)/sram/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(CELLS)/sram/$(sram).lef)
+
+# Synthesis units, reported one by one
+UNITS := u_input u_bmu u_acs_array u_regex u_traceback u_out_fifo u_loops u_regs u_sequencer
+
+# Layout stage environment
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH)/$(TOP).v
+
+.PHONY: all cells synth floorplan pdn scan place timing-place equivalence picture check-flow-fails \
+        check-model check-units signoff-function signoff-early ci-flow \
+        check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
+
+all: place
+
+# Approved cells and run-time SRAM views, rebuilt from the kit on every run
+cells: $(CELLS)/approved.txt $(SRAM_LIBS)
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt &: FORCE
+	python3 scripts/approved_cells.py --out $(CELLS)
+
+$(SRAM_LIBS) $(SRAM_LEFS) &: FORCE
+	python3 scripts/sram_views.py --out $(CELLS)/sram
+
+# Stages, run by the tools in tools/tools.mk
+synth: $(SYNTH)/$(TOP).v
+floorplan: $(LAYOUT)/1_floorplan.odb
+pdn: $(LAYOUT)/2_pdn.odb
+scan: $(LAYOUT)/3_scan.odb
+place: $(LAYOUT)/4_place.def
+timing-place: $(LAYOUT)/reports/wns.rpt
+
+include tools/tools.mk
+include tools/checks.mk
+
+# Picture of the placed design
+picture: $(LAYOUT)/place.png
+
+$(LAYOUT)/place.png: $(LAYOUT)/4_place.def flow/picture.tcl
+	CELLS_DIR=$(CELLS) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl 2>&1 | tail -3
+	test -s $@
+
+# Audit of the netlists against the approved list
+check-audit: cells $(SYNTH)/$(TOP).v $(LAYOUT)/4_place.def
+	python3 scripts/audit_cells.py $(SYNTH)/$(TOP).v --approved $(CELLS)/approved.txt
+	python3 scripts/audit_cells.py $(LAYOUT)/4_place.def --approved $(CELLS)/approved.txt
+
+# The audit must reject a removed cell
+check-audit-fails: cells
+	@if python3 scripts/audit_cells.py tests/cases/audit_nand4.v --approved $(CELLS)/approved.txt; then \
+	  echo "check-audit-fails: FAIL, the audit passed a nand4_1"; exit 1; \
+	else \
+	  echo "check-audit-fails: PASS, the audit rejected the nand4_1"; \
+	fi
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(LAYOUT)/4_place.def
+	python3 scripts/check_floorplan.py $(LAYOUT)/4_place.def --entering $(LAYOUT)/3_scan.def
+
+# The check must reject a placed design whose column A is not mirrored
+check-floorplan-fails: $(LAYOUT)/4_place.def
+	sed -e '/^ *- u_sample_mem_a\.u_macro /s/ FN ;/ N ;/' $(LAYOUT)/4_place.def > $(LAYOUT)/unmirrored.def
+	@if python3 scripts/check_floorplan.py $(LAYOUT)/unmirrored.def --entering $(LAYOUT)/3_scan.def; then \
+	  echo "check-floorplan-fails: FAIL, the check passed an unmirrored column A"; exit 1; \
+	else \
+	  echo "check-floorplan-fails: PASS, the check rejected the unmirrored column A"; \
+	fi
+
+# Function: model, unit testbenches, and sign-off's function checks
+SIGNOFF_CONFIG := signoff/toadflax_demod.toml
+SIGNOFF_JOBS ?= 4
+
+check-model:
+	mkdir -p $(BUILD)
+	python3 model/test_model.py
+	python3 model/check_schedule.py
+	@if python3 model/check_schedule.py --order old > $(BUILD)/schedule_old.log 2>&1; then \
+	  echo "check-model: FAIL, the schedule check passed the old class order"; exit 1; \
+	else \
+	  echo "check-model: PASS, the schedule check rejected the old class order"; \
+	fi
+
+check-units:
+	tests/unit/run_trellis.sh
+	tests/unit/run_front.sh
+	tests/unit/run_back.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# Layout through placement, and the early sign-off on the placed design
+signoff-early: $(LAYOUT)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-flow-fails equivalence signoff-early
+
+# What CI runs
+ci: check-model check-units signoff-function ci-flow check-scan-shift check-reset-x
+
+clean:
+	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops
