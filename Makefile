@@ -61,6 +61,7 @@ timing-place: $(LAYOUT)/reports/wns.rpt
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/backend.mk
 
 # Picture of the placed design
 picture: $(LAYOUT)/place.png

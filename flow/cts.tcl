@@ -1,0 +1,64 @@
+# Clock trees and timing repair
+
+source flow/settings.tcl
+source flow/measure.tcl
+
+# Both corners, each with the SRAMs' typical views
+define_corners slow fast
+read_db $build/4_place.odb
+set fast_lib $cell_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
+  read_liberty -corner $corner $lib
+  foreach view $sram_libs {
+    read_liberty -corner $corner $view
+  }
+}
+set_dont_use $dont_use
+read_constraints
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Build the trees
+# The SRAM clock pins stay on the root net. The tree builder balances them with the registers
+# around them, which the clock report shows per macro.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none
+
+# Count the port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/cts_setup_paths_unrepaired.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold_paths_unrepaired.rpt
+with_output_to_variable slack {report_wns -digits 3}
+puts "cts: before repair, [string trim $slack]"
+
+# Repair slew and load, then setup at the slow corner and hold at both
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.12
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $reports/cts_placement.rpt} message]} {
+  stop_flow "check_placement: $message"
+}
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold_paths.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3 > $reports/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3 > $reports/cts_hold_$corner.rpt
+}
+report_tns -digits 3 > $reports/cts_tns.rpt
+report_tns -min -digits 3 >> $reports/cts_tns.rpt
+set clock_report $reports/cts_clocks.rpt
+source scripts/clock_report.tcl
+
+write_db $build/5_cts.odb
+write_def $build/5_cts.def

@@ -1,0 +1,66 @@
+# Global route, antenna repair and detailed route
+
+source flow/settings.tcl
+source flow/measure.tcl
+
+# Both corners, each with the SRAMs' typical views
+define_corners slow fast
+read_db $build/5_cts.odb
+set fast_lib $cell_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
+  read_liberty -corner $corner $lib
+  foreach view $sram_libs {
+    read_liberty -corner $corner $view
+  }
+}
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Global route
+# The lower layers lose most to pin access and the met1 rails, so they are cut hardest. The
+# adjustments are set here and not before placement, where the placer would read them too.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+if {![info exists allow_congestion]} {
+  set allow_congestion 0
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+with_output_to_variable slack {report_wns -digits 3}
+puts "route: global routes, [string trim $slack]"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.12
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3 > $reports/route_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3 > $reports/route_hold_$corner.rpt
+}
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/route_setup_paths.rpt
+with_output_to_variable slack {report_wns -digits 3; report_tns -digits 3; report_wns -min -digits 3}
+puts "route: repaired on global routes, [join [split [string trim $slack] \n] {, }]"
+
+# Repair antennas on the global routes, with margin for the detailed route
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose -report_file_name $reports/route_placement.rpt
+check_antennas -report_file $reports/antenna_global.rpt
+
+# Detailed route
+if {![info exists route_iterations]} {
+  set route_iterations 64
+}
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+write_db $build/6_route.odb
+write_def $build/6_route.def
