@@ -10,6 +10,7 @@ module acs_best
   input  logic                               symbol_valid,
   input  logic                               parity,
   input  logic [STATES-1:0][METRIC_BITS-1:0] metric,
+  output logic [1:0][3:0]                    set_position,
   output logic [4:0]                         early_state,
   output logic [METRIC_BITS-1:0]             best_metric,
   output logic [4:0]                         best_state,
@@ -116,6 +117,10 @@ module acs_best
   always_ff @(posedge second_clk) begin
     set_best <= set_best_next;
   end
+
+  // Leader of each set
+  assign set_position[0] = set_best[0][3:0];
+  assign set_position[1] = set_best[1][3:0];
 
   // Label the sets by parity and compare them
   logic [ENTRY_BITS-1:0]  label0;

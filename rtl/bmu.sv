@@ -25,11 +25,13 @@ module bmu
 );
 
   // Slot control
+  logic load_sample;
   logic load_symbol;
   logic pipe_enable;
   logic started;
   logic repeat_pending;
 
+  assign load_sample = slot_run && (slot_cycle == 2'd0);
   assign load_symbol = slot_run && (slot_cycle == 2'd1);
   assign pipe_enable = slot_run || slot_idle;
 
@@ -57,8 +59,16 @@ module bmu
   assign idle_request = repeat_pending;
 
   // Gated clocks
+  logic sample_clk;
   logic load_clk;
   logic pipe_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (load_sample),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
 
   clock_gate u_load_gate (
     .clk         (clk),
@@ -74,22 +84,26 @@ module bmu
     .gated_clk   (pipe_clk)
   );
 
-  // Capture the symbol for the select stage
+  // Capture the samples a cycle ahead of the symbol, for the correlators. The front end
+  // holds them from the end of the slot before. The index is kept once for each input,
+  // since a single register would drive every coefficient choice.
   logic signed [BMU_SAMPLE_BITS-1:0] sample0_i;
   logic signed [BMU_SAMPLE_BITS-1:0] sample0_q;
   logic signed [BMU_SAMPLE_BITS-1:0] sample1_i;
   logic signed [BMU_SAMPLE_BITS-1:0] sample1_q;
+  logic [3:0]                        sample_index5;
   logic                              select_index5;
   logic [1:0]                        select_row;
   logic                              select_parity;
   logic                              select_valid;
   logic [1:0]                        select_lag;
 
-  always_ff @(posedge load_clk) begin
-    sample0_i <= bmu_sample0_i;
-    sample0_q <= bmu_sample0_q;
-    sample1_i <= bmu_sample1_i;
-    sample1_q <= bmu_sample1_q;
+  always_ff @(posedge sample_clk) begin
+    sample0_i     <= bmu_sample0_i;
+    sample0_q     <= bmu_sample0_q;
+    sample1_i     <= bmu_sample1_i;
+    sample1_q     <= bmu_sample1_q;
+    sample_index5 <= {4{started ? bmu_index5 : select_index5}};
   end
 
   // Restart the class rotation at an index repeat
@@ -115,6 +129,19 @@ module bmu
     end
   end
 
+  // Follow the slot cycle with a local counter. The sequencer's count steps every cycle
+  // from the same reset, so the copy is exact, and the survivor and class selects no
+  // longer wait for a wire from the sequencer.
+  logic [1:0] cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= 2'd0;
+    end else begin
+      cycle <= slot_cycle + 2'd1;
+    end
+  end
+
   // Pick the class of the select cycle. Cycle c selects position c + 2 of the order, and
   // rows 0 and 3 run classes 1, 3, 0, 2 where rows 1 and 2 run 0, 2, 1, 3.
   logic [1:0] select_class;
@@ -122,7 +149,7 @@ module bmu
   logic       select_offset;
 
   assign odd_first = (select_row[0] == select_row[1]);
-  assign select_class = {slot_cycle[0], ~slot_cycle[1] ^ odd_first};
+  assign select_class = {cycle[0], ~cycle[1] ^ odd_first};
 
   // Offset the branches out of the lagging set
   assign select_offset = (select_lag != 2'd0)
@@ -131,9 +158,11 @@ module bmu
   // Survivors read in cycles 2 and 3 are those of the pass in progress
   logic [STATES-1:0][3:0] survivors;
 
-  assign survivors = slot_cycle[1] ? survivors_current : survivors_previous;
+  assign survivors = cycle[1] ? survivors_current : survivors_previous;
 
-  // Correlators
+  // Correlators, registered with the symbol
+  logic [63:0][CORR_BITS-1:0] corr_next_i;
+  logic [63:0][CORR_BITS-1:0] corr_next_q;
   logic [63:0][CORR_BITS-1:0] corr_i;
   logic [63:0][CORR_BITS-1:0] corr_q;
 
@@ -142,10 +171,15 @@ module bmu
     .sample0_q (sample0_q),
     .sample1_i (sample1_i),
     .sample1_q (sample1_q),
-    .index5    (select_index5),
-    .corr_i    (corr_i),
-    .corr_q    (corr_q)
+    .index5    (sample_index5),
+    .corr_i    (corr_next_i),
+    .corr_q    (corr_next_q)
   );
+
+  always_ff @(posedge load_clk) begin
+    corr_i <= corr_next_i;
+    corr_q <= corr_next_q;
+  end
 
   // Pass control down the pipeline
   logic [1:0] project_class;
@@ -186,8 +220,6 @@ module bmu
         .corr_q         (corr_q[16 * code +: 16]),
         .select_class   (select_class),
         .select_index5  (select_index5),
-        .project_class  (project_class),
-        .project_index5 (project_index5),
         .project_offset (project_offset),
         .branch_metric  (branch_metric[unit][code])
       );

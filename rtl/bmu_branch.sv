@@ -12,8 +12,6 @@ module bmu_branch
   input  logic [15:0][CORR_BITS-1:0]       corr_q,
   input  logic [1:0]                       select_class,
   input  logic                             select_index5,
-  input  logic [1:0]                       project_class,
-  input  logic                             project_index5,
   input  logic                             project_offset,
   output logic signed [BRANCH_BITS-1:0]    branch_metric
 );
@@ -51,28 +49,29 @@ module bmu_branch
 
   assign tail = survivor_choice[{select_index5, select_class}];
 
-  // Select the correlation named by the tail
+  // Select the correlation named by the tail, and look up the predecessor phase
   logic signed [CORR_BITS-1:0] selected_i;
   logic signed [CORR_BITS-1:0] selected_q;
+  logic signed [5:0]           phase_cos;
+  logic signed [5:0]           phase_sin;
 
   always_ff @(posedge pipe_clk) begin
     selected_i <= corr_i[tail];
     selected_q <= corr_q[tail];
+    phase_cos  <= PHASE_COS[{select_index5, select_class}];
+    phase_sin  <= PHASE_SIN[{select_index5, select_class}];
   end
 
-  // Project onto the predecessor phase
-  logic signed [5:0]          phase_cos;
-  logic signed [5:0]          phase_sin;
+  // Project onto the predecessor phase. The offset is added ahead of the shift, as
+  // 128 x 64, so that it joins the products' sum instead of a carry chain after it.
+  logic signed [DOT_BITS-1:0] offset;
   logic signed [DOT_BITS-1:0] dot;
-  logic signed [BRANCH_BITS-1:0] projected;
 
-  assign phase_cos = PHASE_COS[{project_index5, project_class}];
-  assign phase_sin = PHASE_SIN[{project_index5, project_class}];
-  assign dot = DOT_BITS'(selected_i * phase_cos) + DOT_BITS'(selected_q * phase_sin);
-  assign projected = BRANCH_BITS'(dot >>> 6);
+  assign offset = project_offset ? DOT_BITS'(LAG_OFFSET * 64) : '0;
+  assign dot = DOT_BITS'(selected_i * phase_cos) + DOT_BITS'(selected_q * phase_sin) + offset;
 
   always_ff @(posedge pipe_clk) begin
-    branch_metric <= project_offset ? projected + BRANCH_BITS'(LAG_OFFSET) : projected;
+    branch_metric <= BRANCH_BITS'(dot >>> 6);
   end
 
 endmodule

@@ -7,7 +7,7 @@ module bmu_correlator
   input  logic signed [BMU_SAMPLE_BITS-1:0] sample0_q,
   input  logic signed [BMU_SAMPLE_BITS-1:0] sample1_i,
   input  logic signed [BMU_SAMPLE_BITS-1:0] sample1_q,
-  input  logic                              index5,
+  input  logic [3:0]                        index5,
   output logic [63:0][CORR_BITS-1:0]        corr_i,
   output logic [63:0][CORR_BITS-1:0]        corr_q
 );
@@ -106,14 +106,14 @@ module bmu_correlator
     end
 
     // Form the partial sums
-    assign cos_i = term(1'b0, IN0_I, code, 0, index5, product)
-                 + term(1'b0, IN1_I, code, 1, index5, product);
-    assign sin_q = term(1'b1, IN0_Q, code, 0, index5, product)
-                 + term(1'b1, IN1_Q, code, 1, index5, product);
-    assign cos_q = term(1'b0, IN0_Q, code, 0, index5, product)
-                 + term(1'b0, IN1_Q, code, 1, index5, product);
-    assign sin_i = term(1'b1, IN0_I, code, 0, index5, product)
-                 + term(1'b1, IN1_I, code, 1, index5, product);
+    assign cos_i = term(1'b0, IN0_I, code, 0, index5[IN0_I], product)
+                 + term(1'b0, IN1_I, code, 1, index5[IN1_I], product);
+    assign sin_q = term(1'b1, IN0_Q, code, 0, index5[IN0_Q], product)
+                 + term(1'b1, IN1_Q, code, 1, index5[IN1_Q], product);
+    assign cos_q = term(1'b0, IN0_Q, code, 0, index5[IN0_Q], product)
+                 + term(1'b0, IN1_Q, code, 1, index5[IN1_Q], product);
+    assign sin_i = term(1'b1, IN0_I, code, 0, index5[IN0_I], product)
+                 + term(1'b1, IN1_I, code, 1, index5[IN1_I], product);
 
     // Combine for the code and its mirror
     assign sum_i = cos_i + sin_q;

@@ -78,8 +78,12 @@ module input_fifo #(
       entry_next[i] = entry[i];
       if (port_valid && (4'(i) == kept)) begin
         entry_next[i] = port_data;
-      end else if (i + int'(pop) < DEPTH) begin
-        entry_next[i] = entry[i + int'(pop)];
+      end else begin
+        for (int shift = 1; (shift < 8) && (i + shift < DEPTH); shift++) begin
+          if (pop == 3'(shift)) begin
+            entry_next[i] = entry[i + shift];
+          end
+        end
       end
     end
   end
@@ -101,7 +105,7 @@ module input_fifo #(
   always_comb begin
     previous_next = previous;
     if (pop != 3'd0) begin
-      previous_next = entry[4'(pop) - 4'd1];
+      previous_next = entry[{1'b0, pop - 3'd1}];
     end
   end
 

@@ -43,16 +43,29 @@ module input_stage (
   localparam int FIFO_DEPTH = 10;
   localparam logic [3:0] WINDOW_SAMPLES = 4'd7;
 
+  // Follow the slot cycle with a local counter. The sequencer's count steps every cycle
+  // from the same reset, so the copy is exact, and the wide selects below no longer
+  // wait for a wire from the sequencer.
+  logic [1:0] cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= 2'd0;
+    end else begin
+      cycle <= slot_cycle + 2'd1;
+    end
+  end
+
   // Decode the slot cycle
   logic cycle0;
   logic cycle1;
   logic cycle2;
   logic cycle3;
 
-  assign cycle0 = (slot_cycle == 2'd0);
-  assign cycle1 = (slot_cycle == 2'd1);
-  assign cycle2 = (slot_cycle == 2'd2);
-  assign cycle3 = (slot_cycle == 2'd3);
+  assign cycle0 = (cycle == 2'd0);
+  assign cycle1 = (cycle == 2'd1);
+  assign cycle2 = (cycle == 2'd2);
+  assign cycle3 = (cycle == 2'd3);
 
   // Prime symbol 0
   //
@@ -229,16 +242,19 @@ module input_stage (
   // Step the timing NCO twice
   logic [15:0] mu;
   logic [17:0] step;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] sum0;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0] sum1;
   logic [2:0]  offset0;
   logic [2:0]  offset1;
   logic [7:0]  fraction0;
   logic [7:0]  fraction1;
 
+  // Take the second output from twice the step, so that the two sums run side by side
   assign step = 18'd65536 + {{4{timing_step[13]}}, timing_step};
   assign sum0 = {2'b00, mu} + step;
-  assign sum1 = {2'b00, sum0[15:0]} + step;
+  assign sum1 = {2'b00, mu} + {step[16:0], 1'b0};
 
   always_ff @(posedge nco_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +266,7 @@ module input_stage (
     end else begin
       mu        <= sum1[15:0];
       offset0   <= {1'b0, sum0[17:16]};
-      offset1   <= {1'b0, sum0[17:16]} + {1'b0, sum1[17:16]};
+      offset1   <= {1'b0, sum1[17:16]};
       fraction0 <= sum0[15:8];
       fraction1 <= sum1[15:8];
     end
@@ -379,25 +395,25 @@ module input_stage (
   logic [31:0] write_data;
 
   always_comb begin
-    address = {count, slot_cycle[0]};
-    if (!slot_cycle[1]) begin
-      address = {count - 8'd4, slot_cycle[0]};
+    address = {count, cycle[0]};
+    if (!cycle[1]) begin
+      address = {count - 8'd4, cycle[0]};
     end
   end
 
   always_comb begin
     write_data = {{4{r0_q[11]}}, r0_q, {4{r0_i[11]}}, r0_i};
-    if (slot_cycle[0]) begin
+    if (cycle[0]) begin
       write_data = {{4{r1_q[11]}}, r1_q, {4{r1_i[11]}}, r1_i};
     end
   end
 
   assign sample_a_request    = slot_run & !index5;
-  assign sample_a_write      = slot_cycle[1];
+  assign sample_a_write      = cycle[1];
   assign sample_a_address    = address;
   assign sample_a_write_data = write_data;
   assign sample_b_request    = slot_run & index5;
-  assign sample_b_write      = slot_cycle[1];
+  assign sample_b_write      = cycle[1];
   assign sample_b_address    = address;
   assign sample_b_write_data = write_data;
 

@@ -12,19 +12,13 @@ module loop_detector
   input  logic [1:0]         code0,
   input  logic [1:0]         code1,
   input  logic [1:0]         code2,
-  input  logic [4:0]         phase,
+  input  logic signed [5:0]  phase_cos,
+  input  logic signed [5:0]  phase_sin,
   input  logic               index5,
 
   output logic signed [12:0] carrier_error,
   output logic signed [13:0] timing_error
 );
-
-  // Look up the decided phase
-  logic signed [5:0] phase_cos;
-  logic signed [5:0] phase_sin;
-
-  assign phase_cos = PROJ_C[phase];
-  assign phase_sin = PROJ_S[phase];
 
   // Weight the timing error terms
   logic signed [3:0] value0;

@@ -19,18 +19,26 @@ module loop_filter (
   output logic [23:0]        timing_freq
 );
 
-  // Scale the errors, zero for a disabled loop
+  // Scale the errors, zero for a disabled loop. The timing error arrives late from its
+  // products, so it is held with its gains and scaled in the update cycle instead.
   logic signed [20:0] carrier_integral;
   logic signed [12:0] carrier_proportional;
+  logic signed [13:0] timing_held;
+  logic [3:0]         timing_kp_held;
+  logic [3:0]         timing_ki_held;
   logic signed [21:0] timing_integral;
   logic signed [13:0] timing_proportional;
 
   always_ff @(posedge term_clk) begin
     carrier_integral     <= carrier_enable ? $signed({carrier_error, 8'd0}) >>> carrier_ki : 21'sd0;
     carrier_proportional <= carrier_enable ? carrier_error >>> carrier_kp : 13'sd0;
-    timing_integral      <= timing_enable ? $signed({timing_error, 8'd0}) >>> timing_ki : 22'sd0;
-    timing_proportional  <= timing_enable ? timing_error >>> timing_kp : 14'sd0;
+    timing_held          <= timing_enable ? timing_error : 14'sd0;
+    timing_kp_held       <= timing_kp;
+    timing_ki_held       <= timing_ki;
   end
+
+  assign timing_integral = $signed({timing_held, 8'd0}) >>> timing_ki_held;
+  assign timing_proportional = timing_held >>> timing_kp_held;
 
   // Integrate with saturation
   logic signed [23:0] frequency;

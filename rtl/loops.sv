@@ -7,7 +7,8 @@ module loops (
   input  logic        slot_run,
 
   input  logic [1:0]  track_code,
-  input  logic [4:0]  track_phase,
+  input  logic [5:0]  track_cos,
+  input  logic [5:0]  track_sin,
   input  logic        track_index5,
   input  logic        track_valid,
   input  logic [15:0] best_metric,
@@ -150,7 +151,8 @@ module loops (
     .code0         (track_code),
     .code1         (code1),
     .code2         (code2),
-    .phase         (track_phase),
+    .phase_cos     (track_cos),
+    .phase_sin     (track_sin),
     .index5        (track_index5),
     .carrier_error (carrier_error),
     .timing_error  (timing_error)

@@ -112,7 +112,14 @@ module out_fifo (
     assign prefetch[e] = entry;
   end
 
-  assign prefetch_head = prefetch[head];
+  // Read the head, which never reaches 3
+  always_comb begin
+    case (head)
+      2'd1: prefetch_head = prefetch[1];
+      2'd2: prefetch_head = prefetch[2];
+      default: prefetch_head = prefetch[0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,20 +1,24 @@
 // Register exchange and tracking decision
 module register_exchange
   import toadflax_pkg::*;
+  import toadflax_tables_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [1:0]  slot_cycle,
-  input  logic        slot_run,
-  input  logic [63:0] decision_word,
-  input  logic        decision_index5,
-  input  logic        decision_valid,
-  input  logic [4:0]  early_state,
-  output logic [1:0]  track_code,
-  output logic [4:0]  track_phase,
-  output logic        track_index5,
-  output logic        track_valid
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [1:0]        slot_cycle,
+  input  logic              slot_run,
+  input  logic [63:0]       decision_word,
+  input  logic              decision_index5,
+  input  logic              decision_valid,
+  input  logic [1:0][3:0]   set_position,
+  input  logic              best_set,
+  output logic [1:0]        track_code,
+  output logic [4:0]        track_phase,
+  output logic signed [5:0] track_cos,
+  output logic signed [5:0] track_sin,
+  output logic              track_index5,
+  output logic              track_valid
 );
 
   localparam int DEPTH = 8;
@@ -27,13 +31,17 @@ module register_exchange
     return 5'(m * (3 - 2 * int'(code)));
   endfunction
 
-  // Update in cycle 0 and decide in cycle 3 of the slot after the pass
+  // Update in cycle 0, fetch both set leaders in cycle 2 and decide in cycle 3 of the
+  // slot after the pass
   logic update_enable;
+  logic fetch_enable;
   logic track_enable;
   logic update_clk;
+  logic fetch_clk;
   logic track_clk;
 
   assign update_enable = slot_run && decision_valid && (slot_cycle == 2'd0);
+  assign fetch_enable = slot_run && decision_valid && (slot_cycle == 2'd2);
   assign track_enable = slot_run && decision_valid && (slot_cycle == 2'd3);
 
   clock_gate u_update_gate (
@@ -41,6 +49,13 @@ module register_exchange
     .enable      (update_enable),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
+  );
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
   );
 
   clock_gate u_track_gate (
@@ -96,36 +111,61 @@ module register_exchange
     end
   end
 
-  // Trace the best state back over the window
-  logic [WORD_BITS-1:0] best_word;
-  logic [DEPTH-1:0][4:0] steps;
-  logic [3:0][4:0]       pair_sum;
-  logic [1:0][4:0]       quad_sum;
-  logic [4:0]            phase;
+  // Fetch the words of both set leaders while the sets are compared, so that the
+  // final compare only has to pick a set
+  logic [1:0][WORD_BITS-1:0] leader_word;
+  logic [1:0][3:0]           leader_position;
 
-  assign best_word = exchange_view[early_state];
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_step
-    assign steps[i] = step(history[i], best_word[2 * i +: 2]);
+  always_ff @(posedge fetch_clk) begin
+    leader_word[0]  <= exchange_view[{set_position[0], 1'b0}];
+    leader_word[1]  <= exchange_view[{set_position[1], 1'b1}];
+    leader_position <= set_position;
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair
-    assign pair_sum[i] = steps[2 * i] + steps[2 * i + 1];
+  // Trace both leaders back over the window
+  logic [1:0][4:0] leader_phase;
+
+  for (genvar set = 0; set < 2; set++) begin : g_trace
+    logic [DEPTH-1:0][4:0] steps;
+    logic [3:0][4:0]       pair_sum;
+    logic [1:0][4:0]       quad_sum;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_step
+      assign steps[i] = step(history[i], leader_word[set][2 * i +: 2]);
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_pair
+      assign pair_sum[i] = steps[2 * i] + steps[2 * i + 1];
+    end
+
+    assign quad_sum[0] = pair_sum[0] + pair_sum[1];
+    assign quad_sum[1] = pair_sum[2] + pair_sum[3];
+    assign leader_phase[set] = {leader_position[set], 1'(set)} + quad_sum[0] + quad_sum[1];
   end
 
-  assign quad_sum[0] = pair_sum[0] + pair_sum[1];
-  assign quad_sum[1] = pair_sum[2] + pair_sum[3];
-  assign phase = early_state + quad_sum[0] + quad_sum[1];
+  // Look up the projection phase here, so that the detector's products follow the
+  // registers at once after the long way to the loops
+  logic [1:0][5:0] leader_cos;
+  logic [1:0][5:0] leader_sin;
+
+  for (genvar set = 0; set < 2; set++) begin : g_lookup
+    assign leader_cos[set] = PROJ_C[leader_phase[set]];
+    assign leader_sin[set] = PROJ_S[leader_phase[set]];
+  end
 
   always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_code   <= 2'd0;
       track_phase  <= 5'd0;
+      track_cos    <= PROJ_C[0];
+      track_sin    <= PROJ_S[0];
       track_index5 <= 1'b0;
       track_valid  <= 1'b0;
     end else begin
-      track_code   <= best_word[WORD_BITS-1:WORD_BITS-2];
-      track_phase  <= phase;
+      track_code   <= leader_word[best_set][WORD_BITS-1:WORD_BITS-2];
+      track_phase  <= leader_phase[best_set];
+      track_cos    <= leader_cos[best_set];
+      track_sin    <= leader_sin[best_set];
       track_index5 <= history[DEPTH-1];
       track_valid  <= (symbols == 4'(DEPTH));
     end

@@ -79,7 +79,11 @@ module toadflax_demod
   logic [METRIC_BITS-1:0] best_metric;
   logic [4:0]             best_state;
   logic [1:0]             track_code;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]             track_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]             track_cos;
+  logic [5:0]             track_sin;
   logic                   track_index5;
   logic                   track_valid;
 
@@ -191,7 +195,10 @@ module toadflax_demod
   logic [STATES-1:0][3:0]                     survivors_previous;
   logic [1:0]                                 lag_flag;
   logic                                       decision_valid;
+  logic [1:0][3:0]                            set_position;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]                                 early_state;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   bmu u_bmu (
     .clk                (clk),
@@ -231,6 +238,7 @@ module toadflax_demod
     .decision_word      (decision_word),
     .decision_index5    (decision_index5),
     .decision_valid     (decision_valid),
+    .set_position       (set_position),
     .early_state        (early_state),
     .best_metric        (best_metric),
     .best_state         (best_state),
@@ -246,9 +254,12 @@ module toadflax_demod
     .decision_word   (decision_word),
     .decision_index5 (decision_index5),
     .decision_valid  (decision_valid),
-    .early_state     (early_state),
+    .set_position    (set_position),
+    .best_set        (early_state[0]),
     .track_code      (track_code),
     .track_phase     (track_phase),
+    .track_cos       (track_cos),
+    .track_sin       (track_sin),
     .track_index5    (track_index5),
     .track_valid     (track_valid)
   );
@@ -261,7 +272,8 @@ module toadflax_demod
     .slot_cycle      (slot_cycle),
     .slot_run        (slot_run),
     .track_code      (track_code),
-    .track_phase     (track_phase),
+    .track_cos       (track_cos),
+    .track_sin       (track_sin),
     .track_index5    (track_index5),
     .track_valid     (track_valid),
     .best_metric     (best_metric),

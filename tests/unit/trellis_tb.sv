@@ -233,11 +233,14 @@ module trellis_tb;
   logic [63:0]            decision_word;
   logic                   decision_index5;
   logic                   decision_valid;
+  logic [1:0][3:0]        set_position;
   logic [4:0]             early_state;
   logic [METRIC_BITS-1:0] best_metric;
   logic [4:0]             best_state;
   logic [1:0]             track_code;
   logic [4:0]             track_phase;
+  logic [5:0]             track_cos;
+  logic [5:0]             track_sin;
   logic                   track_index5;
   logic                   track_valid;
 
@@ -279,6 +282,7 @@ module trellis_tb;
     .decision_word      (decision_word),
     .decision_index5    (decision_index5),
     .decision_valid     (decision_valid),
+    .set_position       (set_position),
     .early_state        (early_state),
     .best_metric        (best_metric),
     .best_state         (best_state),
@@ -294,9 +298,12 @@ module trellis_tb;
     .decision_word   (decision_word),
     .decision_index5 (decision_index5),
     .decision_valid  (decision_valid),
-    .early_state     (early_state),
+    .set_position    (set_position),
+    .best_set        (early_state[0]),
     .track_code      (track_code),
     .track_phase     (track_phase),
+    .track_cos       (track_cos),
+    .track_sin       (track_sin),
     .track_index5    (track_index5),
     .track_valid     (track_valid)
   );
@@ -438,6 +445,10 @@ module trellis_tb;
         if (symbol >= 7) begin
           check("track code", symbol, 64'(track_code), 64'(trace_track[symbol][1]));
           check("track phase", symbol, 64'(track_phase), 64'(trace_track[symbol][2]));
+          check("track cosine", symbol, 64'($signed(track_cos)),
+                64'(toadflax_tables_pkg::PROJ_C[5'(trace_track[symbol][2])]));
+          check("track sine", symbol, 64'($signed(track_sin)),
+                64'(toadflax_tables_pkg::PROJ_S[5'(trace_track[symbol][2])]));
           check("track index", symbol, 64'(track_index5), 64'(trace_track[symbol][3]));
         end
         checked_symbols = symbol + 1;
