@@ -67,8 +67,10 @@ module status_crossing #(
   end
 
   // The target may copy while the acknowledge is up, so the snapshot must not move then
+  /* verilator lint_off SYNCASYNCNET */
   snapshot_held : assert property (@(posedge source_clk) disable iff (!source_rst_n)
     (acknowledge && request_seen) |=> $stable(snapshot));
+  /* verilator lint_on SYNCASYNCNET */
 
   synchronizer u_acknowledge_sync (
     .clk   (target_clk),
