@@ -223,17 +223,24 @@ foreach row [$block getRows] {
   }
 }
 
-# Soft blockages over the channels between columns, leaving the port-0 pin windows open
-set pin_window 200.0
-foreach left_column [lrange $columns 0 end-1] right_column [lrange $columns 1 end] \
-        left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] {
+# Soft blockages over every channel among the macros. Global placement otherwise fills
+# the channels with logic, whose wires then crowd the channel mouths; the interface
+# registers still move there in legalization and repair.
+foreach left_column [lrange $columns 0 end-1] left [lrange $lefts 0 end-1] right [lrange $lefts 1 end] \
+        left_bottom [lrange $column_bottoms 0 end-1] right_bottom [lrange $column_bottoms 1 end] {
   set channel_x0 [expr {$left + [dict get $left_column width]}]
-  set channel_x1 $right
-  foreach box $macro_boxes {
-    lassign $box name x0 y0 x1 y1
-    if {$x0 != $right} continue
-    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round(($y0 + $pin_window) * $dbu)}] \
-      [expr {round($channel_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set channel_y0 [expr {min($left_bottom, $right_bottom)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($upper_top * $dbu)}]]
+  $blockage setSoft
+}
+foreach lower $macro_boxes {
+  lassign $lower lower_name lower_x0 lower_y0 lower_x1 lower_y1
+  foreach upper $macro_boxes {
+    lassign $upper upper_name upper_x0 upper_y0 upper_x1 upper_y1
+    if {$upper_x0 != $lower_x0 || $upper_y0 <= $lower_y1} continue
+    set blockage [odb::dbBlockage_create $block [expr {round($lower_x0 * $dbu)}] [expr {round($lower_y1 * $dbu)}] \
+      [expr {round($lower_x1 * $dbu)}] [expr {round($upper_y0 * $dbu)}]]
     $blockage setSoft
   }
 }
