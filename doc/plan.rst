@@ -326,8 +326,9 @@ the first row of the repeated index (row 4i for m = 4, row 4i + 1 for m = 5), af
 one idle slot. With this order every survivor symbol that a select reads was written
 at least one cycle before. The schedule script in ``model/`` checks this exhaustively.
 
-The tracking decision of symbol n is loaded at the end of slot n + 10 and used by the
-detector in slot n + 11; the loop update is loaded at the end of slot n + 11, and the
+The tracking decision of symbol n, with the cosine and sine of its state p from the
+projection table, is loaded at the end of slot n + 10 and used by the detector in slot
+n + 11; the loop update is loaded at the end of slot n + 11, and the
 interpolator pipeline of symbol n + 13 starts in slot n + 12. From the interpolator
 output of symbol n to the derotation that its correction reaches is at most 56 cycles,
 the bound of 8 symbols plus 24 cycles.
@@ -383,6 +384,47 @@ The pipeline stalls at a slot boundary when the next slot would write a decision
 over one that an unfinished traceback still needs, that is when the symbols written
 less 64 times the oldest unfinished block reach 248. A traceback starts only when the
 output buffer has eight free words.
+
+Size and floorplan
+------------------
+
+The first synthesis set the size at 82,671 cells, of which the branch-metric unit has
+49,765, against a plan of 38,000. The planned size is corrected from that report, and
+neither ``ACS_UNITS`` nor the function is cut. After the long paths were taken out of
+the RTL the design has 81,677 cells and 7,950 registers, and 668,805 um2 of standard
+cells (runs record r03).
+
+The outline follows from the starting utilization. Utilization is the standard-cell
+area that enters global placement (scan flops, clock gates and taps included, repair and
+tree buffers not) over the core area less the SRAMs and their 10 um halos. With the
+figures of r03:
+
+=================================  ============
+Item                               Area (um2)
+=================================  ============
+synthesized standard cells         668,805
+added by the scan swap             58,282
+taps (1.64% of the row area)       25,520
+entering placement                 752,607
+free core (48.10%)                 1,564,524
+SRAMs with halos                   1,474,596
+core                               3,039,120
+=================================  ============
+
+At 1.3:1 this gives a core of 1988.12 x 1528.64 um and a die of 2008.36 x 1550.40 um, with
+10 um between core and die. The SRAMs stand in two rows of three along the north edge,
+in columns that follow the data flow: sample memories (683.1 um wide) at the west, decision
+memories (479.78 um) in the middle and the output buffer (455.3 um) at the east. Column A
+is mirrored so that every macro's port-0 pins face the channel east of it. The macro
+arrangement alone needs a core 1778.18 um wide (three columns, two 60 um channels and two
+20 um strips), so the cells set the width and the channels grow to about 160 um. The
+upper row's top edge lies 0.8 um above a multiple of 6.9 um below the 20 um north strip,
+and the lower row at least 60 um below it. The logic band south of the macros is about
+600 um tall. The outline is fixed at RTL freeze.
+
+The met5 supply straps stand 180 um apart. The lowest SRAM is 397.5 um tall and its own
+supply stripes end about 5 um inside its edges, so any pitch under 194 um puts two straps
+of each net across every macro.
 
 Clocks, resets and modes
 ------------------------

@@ -46,5 +46,44 @@ uncertainty). Area is the standard-cell area in um2, without the six SRAMs
      - --
      - 800,174
 
+   * - `r03`_ long paths out of the RTL, before repair
+     - 477e78b
+     - global placement
+     - -0.049
+     - -0.084
+     - not timed
+     - --
+     - --
+     - 727,087
+   * - `r03`_ after repair
+     - 477e78b
+     - placement repair
+     - 0.000 (worst +0.419)
+     - 0.000
+     - not timed
+     - --
+     - --
+     - 820,451
+   * - `r04`_ routing trial on r02
+     - 33382dd
+     - global route
+     - +0.121 (after trees)
+     - 0.000
+     - +0.120 fast, +0.382 slow
+     - 119,975
+     - not routed
+     - 818,586
+   * - `r04`_ with channel blockages
+     - 33382dd + blockages
+     - detailed route, fill
+     - -1.03 (placement estimate)
+     - not recorded
+     - +0.12 fast, +0.40 slow
+     - 56,418
+     - 6,520
+     - 781,891
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
+.. _r03: r03_long_paths.rst
+.. _r04: r04_first_routing_trial.rst
