@@ -28,8 +28,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
+# Let global routing through its overflow. On this design it reads about 60,000 tracks
+# over, mostly on met1 and met3, yet detailed routing closes to no marker in about ten
+# minutes (run r05), so the detailed route is judged instead.
 if {![info exists allow_congestion]} {
-  set allow_congestion 0
+  set allow_congestion 1
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 
@@ -61,6 +64,13 @@ if {![info exists route_iterations]} {
   set route_iterations 64
 }
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Stop on any marker the router leaves
+set markers [detailed_route_num_drvs]
+puts "route: $markers rule markers after detailed routing"
+if {$markers > 0} {
+  stop_flow "detailed routing left $markers rule markers"
+}
 
 write_db $build/6_route.odb
 write_def $build/6_route.def
