@@ -37,7 +37,7 @@ UNITS := u_input u_bmu u_acs_array u_regex u_traceback u_out_fifo u_loops u_regs
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH)/$(TOP).v
 
 .PHONY: all cells synth floorplan pdn scan place timing-place equivalence picture check-flow-fails \
-        check-model check-units signoff-function signoff-early ci-flow \
+        check-model check-units signoff-function signoff-early ci-flow signoff \
         check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
 
 all: place
@@ -117,13 +117,22 @@ check-units:
 	tests/unit/run_back.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function -D build=$(BUILD)
 
 # Layout through placement, and the early sign-off on the placed design
 signoff-early: $(LAYOUT)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early -D build=$(BUILD)
 
 ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-flow-fails equivalence signoff-early
+
+# Everything from a clean checkout to GDS, then sign-off and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails at the end.
+signoff: final
+	status=0; \
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
+	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) || status=1; \
+	exit $$status
 
 # What CI runs
 ci: check-model check-units signoff-function ci-flow check-scan-shift check-reset-x
