@@ -97,6 +97,21 @@ last column names the check exactly, and says where a check is not yet in place.
        slots are counted.
      - Bench run ``test=workload``: ``FIGURE throughput_mbps`` and ``STALL_COUNT``.
 
+   * - R11
+     - Found in the first routing trial. The placed design
+       overflows global routing on met1 to met4 by about 120,000 tracks. The SRAMs
+       block those layers over 46% of the die, and the branch-metric unit fans the 64
+       shared correlations (1,664 bits) out to 32 branch selectors across the whole
+       unit.
+     - serious
+     - Soft placement blockages over every macro channel, which halved the overflow,
+       and the route stage judges the detailed route. The detailed router closes the
+       remaining global-route overflow to no marker. Per-branch correlators in place
+       of the crossbar were built and cut the overflow to 6,600 tracks, but grew the
+       branch-metric unit by 39% and the die by 7%, so they were not taken.
+     - The route stage, which stops on any marker the detailed route leaves; sign-off
+       routing; runs records r04 to r06.
+
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty
 without that limit and sign-off lists them as macro pins.

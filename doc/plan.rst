@@ -420,7 +420,19 @@ arrangement alone needs a core 1778.18 um wide (three columns, two 60 um channel
 20 um strips), so the cells set the width and the channels grow to about 160 um. The
 upper row's top edge lies 0.8 um above a multiple of 6.9 um below the 20 um north strip,
 and the lower row at least 60 um below it. The logic band south of the macros is about
-600 um tall. The outline is fixed at RTL freeze.
+600 um tall.
+
+The RTL is frozen at commit 477e78b, and with it the outline:
+
+=======  ============  ============  ============
+Outline  Width (um)    Height (um)   Area (mm2)
+=======  ============  ============  ============
+die      2008.36       1550.40       3.1138
+core     1988.12       1528.64       3.0391
+=======  ============  ============  ============
+
+A later RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 The met5 supply straps stand 180 um apart. The lowest SRAM is 397.5 um tall and its own
 supply stripes end about 5 um inside its edges, so any pitch under 194 um puts two straps

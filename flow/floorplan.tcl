@@ -68,6 +68,12 @@ if {$core_width < $macro_width} {
 # Snap the core to whole sites and rows
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# Hold the outline frozen with the RTL, and say how far the netlist's own figure lies from it
+set frozen_core {1988.12 1528.64}
+puts [format "floorplan: the netlist asks for %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
+  $core_width $core_height {*}$frozen_core]
+lassign $frozen_core core_width core_height
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_right [expr {$core_x + $core_width}]
