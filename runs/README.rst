@@ -6,6 +6,9 @@ run's own reports (slow corner ss_100C_1v60 for setup, 5% OCV, 0.4 ns setup
 uncertainty). Area is the standard-cell area in um2, without the six SRAMs
 (1,357,050 um2). A record of each run stands beside this table.
 
+The RTL was frozen after run r05, at commit 477e78b, with a core of 1988.12 x 1528.64 um
+and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
+
 .. list-table::
    :header-rows: 1
 
@@ -82,8 +85,28 @@ uncertainty). Area is the standard-cell area in um2, without the six SRAMs
      - 56,418
      - 6,520
      - 781,891
+   * - `r05`_ first routed layout, whole sign-off
+     - 5c3a9b4 + settings
+     - GDS, whole sign-off
+     - -0.167 (sign-off)
+     - -1.213 (20 endpoints)
+     - +0.027 fast, +0.201 slow
+     - about 60,000 (global); 0 after detailed route
+     - 0 router, 32 DRC (npc.2)
+     - 850,882
+   * - `r06`_ per-branch correlators (not taken)
+     - trial on 2c61cd9
+     - detailed route
+     - 0.000 before repair
+     - 0.000
+     - not timed
+     - 6,596
+     - 0 router
+     - 108,500 more in ``u_bmu``
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
 .. _r04: r04_first_routing_trial.rst
+.. _r05: r05_first_signoff.rst
+.. _r06: r06_per_branch_correlators.rst

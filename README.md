@@ -6,28 +6,32 @@ symbols with a 3RC pulse. It takes 12-bit complex samples at two per symbol on a
 AXI4-Stream port and delivers 39 Mbit/s of decided bits on a 16-bit valid/ready port,
 with joint index, timing and carrier-phase tracking and an APB register file. It is a
 hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, timed at
-78 MHz.
+78 MHz. The RTL and the outline are frozen.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The block is **not signed off**. The table below gives each target of the requirements
-against what the last runs measured, and the runs record in [runs/](runs/README.rst)
-names the run behind each figure.
+The block is **not signed off**. Its first whole sign-off (run r05) passed 21 checks
+and failed on antennas, one DRC rule, setup slack, clock and data slews and port
+buffers. Each miss stands in `signoff/pending` with its figure and cause. The table
+gives each target of the requirements against what the runs measured; the
+[runs record](runs/README.rst) has the run behind each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | placed: worst slack +0.472 ns after repair, -2.156 ns before | r02 |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | -0.167 ns on 20 endpoints | r05, sign-off |
+| Hold at ff and ss, 50 ps uncertainty | 0 ns | +0.027 ns ff, +0.201 ns ss | r05, sign-off |
+| Scan shift, both clocks at 25 MHz | 40 ns | +11.07 ns setup, hold as above | r05, sign-off |
 | Sustained decided-bit rate | 39.0 Mbit/s | 39.0016 Mbit/s, no stalled slot | bench `test=workload` |
 | Carrier loop latency | 56 cycles | 54 cycles | front-end unit testbench |
-| Cells (specification's limit; sign-off allows 1.5 times) | 76,000 | 82,671 | r01 |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.300, 48.06% | r02 |
-| Core outline | fixed at RTL freeze | 1955.46 x 1504.16 um | r02 |
-| Pin sides | sample west, bits east, APB and scan south | as required, checked | r02 |
-| Signal layers | met1 to met4 | met1 to met4 (flow setting) | r02 |
-| Cells outside the approved list | 0 | 0 in the synthesized and placed netlists | r02 |
-| Hold at the fast corner, hold buffers under 8% of cell area | 8% | not yet routed | -- |
-| Static IR drop per rail, 6 mW per SRAM | 3% | not yet run | -- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | function checks pass; layout not yet routed | -- |
+| Cells (specification's ceiling) | 76,000 | 81,671 synthesized | r05, sign-off size check passes at 1.5 times |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006, 48.10% | r03 |
+| Outline | fixed at RTL freeze | die 2008.36 x 1550.40 um, core 1988.12 x 1528.64 um | r05 |
+| Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design | r03 |
+| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes | r05 |
+| Static IR drop per rail, 6 mW per SRAM | 3% | 0.17% (estimate: typical SRAM views) | r05, sign-off |
+| Hold buffers | under 8% of cell area | 0.26% | r05 |
+| Cells outside the approved list | 0 | 0 in the synthesized, placed and routed netlists | r05 |
+| DRC and LVS | clean | LVS clean, 32 DRC markers (npc.2) | r05, sign-off |
 
 ## Using the repository
 
@@ -38,14 +42,16 @@ project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and unit tests, sign-off's function checks, the flow through placement with its checks, equivalence, and the early sign-off |
+| `make ci` | the test command: model and unit tests, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks |
 | `make` | synthesis and layout through placement |
+| `make final` | the whole layout to GDS, with the cell audit and the hold-buffer share |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
+| `make signoff` | everything from the sources, then the whole sign-off and the project's own checks |
 | `tb/run_bench.sh` | the top-level testbench runs |
-| `python3 model/gen_cases.py` | regenerates the test vectors from the reference model |
 
 ## Documents
 
-- [Specification](doc/plan.rst): function, number formats, schedule, memories, clocks
+- [Specification](doc/plan.rst): function, number formats, schedule, memories, outline, clocks
 - [Interface](doc/interface.rst): ports and registers
 - [Design review](doc/design_review.rst): findings against the plan and their checks
 - [Integration notes](doc/integration.rst): views, power, clocks and test
