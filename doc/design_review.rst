@@ -42,8 +42,11 @@ last column names the check exactly, and says where a check is not yet in place.
      - serious
      - Best-state select within each set, and an offset of 128 on the lagging set's
        branch metrics when it trails by more than a quarter of the range.
-     - Bench run ``test=long_lock`` (over four inversion periods, every word against
-       the model); trellis unit testbench, lag flag and set bests against the model.
+     - Bench run ``test=long_lock`` (18,502 symbols, over four inversion periods, every
+       word and every BEST_METRIC read against the model); trellis unit testbench, lag
+       flag, set bests and every path metric against the model over 4,506 symbols. An
+       explicit check that the 32 metrics stay within half the range over the long run
+       is not written yet, since the top-level testbench cannot see the metrics.
    * - R4
      - Toggle-qualified crossings reset by their own side's reset: a core reset after
        two control writes left the core on defaults while APB read back the
