@@ -53,8 +53,17 @@ Diagnosis and what followed:
   the crossings. Both were added (commit 67145c2) and both checks then passed on this
   layout.
 * rtl: the run read an RTL tree in which a trial of per-branch correlators (run r06)
-  was being edited, so the registers of the branch-metric unit had no partner. The
-  check was run again on the frozen RTL with this layout (below).
+  was being edited, so the registers of the branch-metric unit had no partner. Run
+  again on the frozen RTL with this layout, together with structure, crossings,
+  placement, slack, clocks, power and ir, with ``--record`` (23 minutes), it passed::
+
+      PASS  rtl          7 of 7 items passed, 1366 s
+            note: not a full proof: 2075 of 24080 compare points rest on 20000 random
+            cycles (u_bmu.corr_i[100], ...)
+      N/A   record       7 figures were written to runs/signoff.csv, not compared
+
+  The same run passed structure, crossings, placement, power and ir, and failed slack
+  and clocks with the figures above. ``runs/signoff.csv`` holds its figures.
 * electrical: the scan-enable tree hangs its top buffers on the port net across the
   die, under set_dont_touch, so no repair reached it; and the ports have no buffers.
 * antenna: the tie cells of the SRAMs' unused port-1 pins stand far from the pins.
