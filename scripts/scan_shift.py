@@ -101,10 +101,13 @@ class Netlist:
                     stack.append((pin, parity))
                     continue
                 kind = self.cells[name][1]
+                # A repeater whose output drives nothing ends the path
                 if kind == "buffer" and pin == "A":
-                    stack.append((self.pins[name]["X"], parity))
+                    if "X" in self.pins[name]:
+                        stack.append((self.pins[name]["X"], parity))
                 elif kind == "inverter" and pin == "A":
-                    stack.append((self.pins[name]["Y"], parity ^ 1))
+                    if "Y" in self.pins[name]:
+                        stack.append((self.pins[name]["Y"], parity ^ 1))
                 else:
                     found.append((name, pin, parity))
         return found
