@@ -73,5 +73,11 @@ Diagnosis and what followed:
 * slack: the last setup misses are in the Farrow stages, the ACS metric registers, the
   loop filter and the correlator registers, all within 0.17 ns.
 
+The project's own checks on the routed netlist of this run all passed: the scan-shift
+simulation through all nine chains (960 or 961 flops each in core_clk, 263 in apb_clk),
+the four-state reset simulation, the approved-cell audit of ``final.v`` and
+``final.def`` (taps, ties, fill, clock and hold cells included), and the hold-buffer
+share. Utilization was 48.10% entering placement and 56.0% at the end.
+
 Note that the SRAMs have typical timing views only, so every path through them, and
 their power, are estimates.
