@@ -103,6 +103,15 @@ and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
      - 6,596
      - 0 router
      - 108,500 more in ``u_bmu``
+   * - `r07`_ flow-fix trial (not landed)
+     - r05 netlist, trial scripts
+     - GDS, partial sign-off
+     - -0.646 (sign-off)
+     - -13.96 (71 endpoints)
+     - -0.046 at tt (one port path)
+     - --
+     - 0 router
+     - not recorded
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -110,3 +119,4 @@ and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
 .. _r04: r04_first_routing_trial.rst
 .. _r05: r05_first_signoff.rst
 .. _r06: r06_per_branch_correlators.rst
+.. _r07: r07_flow_fix_trial.rst
