@@ -19,7 +19,8 @@ set_load 0.010 [all_outputs]
 
 # Design limits
 # The SRAM address and mask pins ask for 0.04 ns, which no approved driver meets. The flow reads their
-# Liberty without that limit, and this design-wide limit holds those pins instead.
+# Liberty without that limit, and this design-wide limit holds those pins instead. set_max_transition
+# takes no pins, so the limit binds every net, which the repairs meet once they see every net's wires.
 set_max_transition 0.75 [current_design]
 
 # Derates

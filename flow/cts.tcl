@@ -15,16 +15,18 @@ foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
 }
 set_dont_use $dont_use
 read_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Build the trees
 # The SRAM clock pins stay on the root net. The tree builder balances them with the registers
-# around them, which the clock report shows per macro.
+# around them, which the clock report shows per macro. No tree wire runs over 300 um between
+# cells, since the routes of longer ones came out over the slew limit on the gated branches.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none
+  -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
+  -distance_between_buffers 300
 
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
@@ -37,7 +39,10 @@ with_output_to_variable slack {report_wns -digits 3}
 puts "cts: before repair, [string trim $slack]"
 
 # Repair slew and load, then setup at the slow corner and hold at both
-repair_design
+without_straps {
+  estimate_parasitics -placement
+  repair_design
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 estimate_parasitics -placement
@@ -48,6 +53,10 @@ if {[catch {check_placement -verbose -report_file_name $reports/cts_placement.rp
 }
 
 # Reports
+without_straps {
+  estimate_parasitics -placement
+  report_slew cts
+}
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold_paths.rpt

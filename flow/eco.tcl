@@ -45,24 +45,20 @@ proc load_parasitics {} {
   }
 }
 
-# Worst slack of one side at one corner
-proc worst_slack {side corner} {
-  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only -digits 4}
-  set worst 1e30
-  foreach {all group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[\d.]+)\s*$} $text] {
-    set worst [expr {min($worst, $slack)}]
-  }
-  return $worst
-}
+# Setup to reach by the flow's own extraction, which reads about 0.2 ns below sign-off's
+set eco_setup_margin 0.05
 
 load_parasitics
 set setup [worst_slack max slow]
 set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
-puts "eco: routed design, setup $setup ns at the slow corner, hold $hold ns"
+without_straps {
+  set slews [report_slew eco_before]
+}
+puts "eco: routed design, setup $setup ns at the slow corner, hold $hold ns, $slews pins over the slew limit"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_before.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_before.rpt
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= $eco_setup_margin && $hold >= 0 && $slews == 0} {
   puts "eco: nothing to mend"
   write_db $build/6_eco.odb
   write_def $build/6_eco.def
@@ -76,29 +72,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Mend the misses inside an incremental global route
+# Mend the misses inside an incremental global route, by sizing alone for slew and setup
+# Buffers that the repairs add here find no room near their nets in the full rows, and their
+# detours cost more than they gain, so only hold gets new cells.
 global_route -start_incremental
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+without_straps {
+  puts "eco: [size_slew_drivers 3] drivers upsized for slew"
 }
-if {$hold < 0} {
-  repair_timing -hold -hold_margin 0.05
+if {[worst_slack max slow] < $eco_setup_margin} {
+  puts "eco: [size_worst_paths $eco_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
+}
+if {[worst_slack min fast] < 0 || [worst_slack min slow] < 0} {
+  repair_timing -hold -hold_margin 0.0
 }
 
-# Legalize the new and resized cells around the others, which stay where they are
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
+# Legalize the new and resized cells
+# The rows are full here, so the neighbours may shift to make room rather than the new cells
+# landing far from their nets. Every net of a moved cell is routed again below.
 detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
 
 # Take the wires off every net whose pins changed or moved
 set touched [dict create]
@@ -121,16 +112,37 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Route the changes, with antennas mended on the new wires
+# Route the changes, then mend the antennas that the new wires break
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+  puts "eco: $antennas antenna violations, round $round"
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set markers [detailed_route_num_drvs]
+puts "eco: $markers rule markers after the ECO route"
 
 write_db $build/6_eco.odb
 write_def $build/6_eco.def
 
-# Timing after the ECO
+# Timing after the ECO, which gives way to the routed design if it made matters worse
+# A setup loss of up to 0.05 ns is borne, since the ECO mends slews at the same time.
 load_parasitics
-puts "eco: after the ECO, setup [worst_slack max slow] ns at the slow corner, hold [worst_slack min fast] ns fast and [worst_slack min slow] ns slow"
+set setup_after [worst_slack max slow]
+set hold_after [expr {min([worst_slack min fast], [worst_slack min slow])}]
+without_straps {
+  set slews_after [report_slew eco_after]
+}
+puts "eco: after the ECO, setup $setup_after ns at the slow corner, hold $hold_after ns, $slews_after pins over the slew limit"
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_after.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_after.rpt
+if {$markers > 0 || $setup_after < min($setup, 0) - 0.05 || $hold_after < min($hold, 0) || $slews_after > $slews} {
+  puts "eco: the ECO made matters worse, so the routed design passes through"
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  file copy -force $build/6_route.def $build/6_eco.def
+}

@@ -17,7 +17,7 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
@@ -37,14 +37,36 @@ if {![info exists allow_congestion]} {
 global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 
 # Repair timing on the global routes
+# Slew is repaired with a margin, because the extracted wires of some nets come out heavier.
+set route_slew_margin 20
 estimate_parasitics -global_routing
 with_output_to_variable slack {report_wns -digits 3}
 puts "route: global routes, [string trim $slack]"
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+without_straps {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $route_slew_margin
+}
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+puts "route: [pull_in_launches $route_setup_margin $sizing_path_count 3 -global_routing] registers pulled in"
+puts "route: [size_worst_paths $route_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
+
+# Upsize the drivers of the nets that the timing repair left over the slew limit, then repair hold
+without_straps {
+  estimate_parasitics -global_routing
+  puts "route: [size_slew_drivers 3] drivers upsized for slew"
+}
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.12
 detailed_placement
 global_route -end_incremental
+
+# Slews and timing on the repaired global routes
+without_straps {
+  estimate_parasitics -global_routing
+  report_slew route
+}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format slack_only -digits 3 > $reports/route_setup_$corner.rpt
@@ -64,6 +86,17 @@ if {![info exists route_iterations]} {
   set route_iterations 64
 }
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Repair the antennas that the detailed routes still break, and route the diodes
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $reports/antenna_route_$round.rpt]
+  puts "route: $antennas antenna violations after detailed routing, round $round"
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
 
 # Stop on any marker the router leaves
 set markers [detailed_route_num_drvs]

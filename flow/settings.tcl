@@ -59,6 +59,12 @@ set pin_layer_vertical met2
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# Wire estimates before routing, as resistance in kohm/um and capacitance in pF/um
+# The open flow's values are raised by half in capacitance: on this die the global routes load
+# the wires about 1.5 times as heavily as the placement estimates did.
+set signal_wire_rc {8.929e-04 2.59e-04}
+set clock_wire_rc {1.567e-04 3.22e-04}
+
 # Power grid
 set rail_width 0.48
 set met4_strap_width 1.6
@@ -74,19 +80,43 @@ set scan_chains {
   apb_clk {8}
 }
 set synchronizer_first_stage {*first_stage*}
-set scan_buffer sky130_fd_sc_hd__buf_4
-set scan_fanout 24
+set test_mode test_mode
+
+# Buffer trees of the scan enable and the large reset nets
+set tree_min_loads 200
+set tree_leaf_buffer sky130_fd_sc_hd__buf_6
+set tree_leaf_fanout 16
+set tree_trunk_buffer sky130_fd_sc_hd__buf_16
+set tree_trunk_fanout 4
+set tree_trunk_reach 400.0
 
 # Placement
 set placement_density 0.62
 set placement_seed 1
 set setup_margin 0.1
+set route_setup_margin 0.1
+set sizing_path_count 60
+set sizing_rounds 4
+set tie_separation 2.0
 
 # Read the kit, the SRAM views and the approved-cell restriction
 proc read_libraries {} {
-  global tech_lef cell_lef slow_lib sram_libs sram_lefs dont_use
+  global tech_lef cell_lef slow_lib sram_libs sram_lefs dont_use build
   read_lef $tech_lef
-  read_lef -library $cell_lef
+
+  # Read the cells with diode_2 as a diode alone
+  # The kit's LEF also gives the diode's pin a gate area, so repair and check would count each
+  # diode as extra gate on the net. The antenna check of the finished layout reads it without.
+  set source [open $cell_lef]
+  set text [read $source]
+  close $source
+  if {![regsub {(MACRO sky130_fd_sc_hd__diode_2\n(?:(?!END sky130_fd_sc_hd__diode_2).*\n)*?)\s*ANTENNAGATEAREA [0-9.]+ ;\n} $text {\1} text]} {
+    stop_flow "no gate area found on diode_2 in $cell_lef"
+  }
+  set copy [open $build/sky130_fd_sc_hd.lef w]
+  puts -nonewline $copy $text
+  close $copy
+  read_lef -library $build/sky130_fd_sc_hd.lef
   foreach view $sram_lefs {
     read_lef -library $view
   }
@@ -118,6 +148,233 @@ proc read_constraints {} {
   if {$failed} {
     error "reading $sdc_file failed: $message"
   }
+}
+
+# Run a script with the mode straps of the constraints lifted
+# The timer gives nets under case analysis no wires, so their slews read as met, while sign-off
+# times them in full. Limit repair and slew reports run without the straps for that reason.
+proc without_straps {script} {
+  global sdc_file
+  set source [open $sdc_file]
+  set straps [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} [read $source]]
+  close $source
+  foreach {line value port} $straps {
+    unset_case_analysis [get_ports $port]
+  }
+  uplevel 1 $script
+  foreach {line value port} $straps {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# Count the pins over their slew limit at any corner, and name the worst
+proc report_slew {stage} {
+  global reports
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+  set report [open $reports/${stage}_slew.rpt w]
+  puts $report $text
+  close $report
+  set worst ""
+  set over [dict create]
+  foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $text] {
+    if {![dict exists $over $pin]} {
+      dict set over $pin $slew
+      if {$worst eq ""} {
+        set worst " (worst $pin, $slew ns)"
+      }
+    }
+  }
+  puts "$stage: [dict size $over] pins over the slew limit$worst"
+  return [dict size $over]
+}
+
+# Worst slack of one side at one corner
+proc worst_slack {side corner} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only -digits 4}
+  set worst 1e30
+  foreach {all group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[\d.]+)\s*$} $text] {
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Total negative setup slack
+proc total_slack {} {
+  with_output_to_variable text {report_tns -digits 4}
+  if {![regexp {tns max (-?[\d.]+)} $text -> tns]} {
+    error "cannot read report_tns: $text"
+  }
+  return $tns
+}
+
+# Next larger approved size of a cell, or nothing
+proc larger_size {master} {
+  global dont_use
+  if {![regexp {^(.+)_(\d+)$} $master -> base drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {[regexp {_(\d+)$} $name -> size] && $name eq "${base}_$size" && $size > $drive && $name ni $dont_use} {
+      lappend sizes $size
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  return ${base}_[lindex [lsort -integer $sizes] 0]
+}
+
+# Data-path cells of the worst setup paths at the slow corner, slowest stage first
+proc late_stages {path_count} {
+  with_output_to_variable text {report_checks -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 -digits 4}
+  set stages [dict create]
+  foreach path [split [string map {"data arrival time" \x01} $text] \x01] {
+    set data 0
+    foreach line [split $path \n] {
+      if {[regexp {/G?CLK \(} $line]} {
+        set data 1
+      } elseif {$data && [regexp {^\s+(-?[\d.]+)\s+-?[\d.]+\s+[\^v]\s+(\S+)/\S+\s+\(\S+\)} $line -> delay inst]} {
+        if {![dict exists $stages $inst] || [dict get $stages $inst] < $delay} {
+          dict set stages $inst $delay
+        }
+      }
+    }
+  }
+  lmap {inst delay} [lsort -stride 2 -index 1 -real -decreasing $stages] {set inst}
+}
+
+# Upsize cells along the worst paths one at a time, keeping a change only where the worst and the
+# total setup slack both gain
+# The repair's own sizing weighs area against period and stops short of the last misses, so these
+# are mended cell by cell.
+proc size_worst_paths {target path_count rounds} {
+  set kept 0
+  for {set round 1} {$round <= $rounds && [worst_slack max slow] < $target} {incr round} {
+    set gained 0
+    set tried 0
+    foreach inst [late_stages $path_count] {
+      set cell [get_cells $inst]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set larger [larger_size $master]
+      if {[regexp {clk|dly|diode|conb|sram} $master] || $larger eq ""} continue
+      set worst [worst_slack max slow]
+      set total [total_slack]
+      if {[catch {replace_cell $cell [lindex [get_lib_cells */$larger] 0]}]} continue
+      incr tried
+      if {[worst_slack max slow] >= $worst && [total_slack] > $total} {
+        incr gained
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    incr kept $gained
+    puts "sizing: round $round, $gained of $tried cells upsized, setup [worst_slack max slow] ns"
+    if {!$gained} {
+      break
+    }
+  }
+  return $kept
+}
+
+# Upsize the drivers of the nets over their slew limit, a step a round
+# Buffers from slew repair on a critical net cost more time than a stronger driver, so the
+# repairs after timing closure size drivers alone.
+proc size_slew_drivers {rounds} {
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+      set pin [get_pins -quiet $pin]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set count 0
+    foreach inst [dict keys $drivers] {
+      set cell [get_cells $inst]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set larger [larger_size $master]
+      if {$larger eq "" || [regexp {clk|dly|conb|sram} $master]} continue
+      if {![catch {replace_cell $cell [lindex [get_lib_cells */$larger] 0]}]} {
+        incr count
+      }
+    }
+    incr sized $count
+    if {!$count} {
+      break
+    }
+  }
+  return $sized
+}
+
+# Register of the design by the name that the timing reports give
+proc register_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# Hang the clock pin of a register that launches late onto the net one buffer up its tree, where
+# the paths it starts miss setup and its clock comes later than that of their ends
+# The tree is balanced on estimates. On the routes some registers behind a deep chain of
+# balancing buffers come 0.8 ns later than the gated branches they feed, and a few of these
+# start most of the worst paths. A change stays only where the worst and the total setup slack gain.
+proc pull_in_launches {target path_count rounds parasitics} {
+  set pulled 0
+  for {set round 1} {$round <= $rounds && [worst_slack max slow] < $target} {incr round} {
+    with_output_to_variable text {report_checks -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 -digits 4}
+    set starts [dict create]
+    foreach path [lrange [split [string map {"Startpoint: " \x01} $text] \x01] 1 end] {
+      set latencies [regexp -all -inline {(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $path]
+      if {[llength $latencies] != 4 || ![regexp {(-?[\d.]+)\s+slack} $path -> slack] || $slack >= $target} continue
+      if {[lindex $latencies 1] > [lindex $latencies 3]} {
+        dict set starts [lindex [split $path] 0] 1
+      }
+    }
+    set gained 0
+    foreach name [dict keys $starts] {
+      set inst [register_inst $name]
+      if {$inst eq "NULL" || [set clock [$inst findITerm CLK]] eq "NULL"} continue
+      set leaf [$clock getNet]
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq "NULL"} continue
+      set worst [worst_slack max slow]
+      set total [total_slack]
+      $clock disconnect
+      $clock connect $upper
+      estimate_parasitics $parasitics
+      if {[worst_slack max slow] > $worst && [total_slack] >= $total} {
+        incr gained
+      } else {
+        $clock disconnect
+        $clock connect $leaf
+        estimate_parasitics $parasitics
+      }
+    }
+    incr pulled $gained
+    puts "skew: round $round, $gained of [dict size $starts] launching registers pulled in, setup [worst_slack max slow] ns"
+    if {!$gained} {
+      break
+    }
+  }
+  return $pulled
+}
+
+# Layer values of the open flow, and the wire estimates before routing
+proc read_wire_rc {} {
+  global signal_wire_rc clock_wire_rc
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 }
 
 # Stop the stage with a message

@@ -6,7 +6,7 @@ source flow/measure.tcl
 read_db $build/4_place.odb
 read_timing_libraries
 read_constraints
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
