@@ -103,15 +103,15 @@ and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
      - 6,596
      - 0 router
      - 108,500 more in ``u_bmu``
-   * - `r07`_ flow-fix trial (not landed)
-     - r05 netlist, trial scripts
+   * - `r07`_ flow fixes
+     - a04e2f3
      - GDS, partial sign-off
-     - -0.646 (sign-off)
-     - -13.96 (71 endpoints)
-     - -0.046 at tt (one port path)
+     - -0.092 (sign-off)
+     - -0.25 (4 endpoints)
+     - +0.079 fast
      - --
-     - 0 router
-     - not recorded
+     - 0 router, DRC not run
+     - 932,476
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst

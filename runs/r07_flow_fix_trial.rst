@@ -1,29 +1,45 @@
-r07: flow-fix trial on the r05 netlist, not landed
-==================================================
+r07: flow fixes on the first routed netlist
+===========================================
 
-The misses of run r05 that the layout flow causes were taken on in a trial, on the
-netlist of r05 and the frozen outline: a scan-enable tree rebuilt from a root buffer
-beside the pin with stronger buffers and smaller groups, with the inverter pair that
-synthesis put in front of the clock gates' test enables folded into it; a buffer at
-every port; a tie cell beside every tied SRAM pin; and more setup margin in the tree and
-global-route repairs. Sign-off was run on the trial layout with ``--only`` (electrical,
-slack, antenna, routing, placement, macros, grid), not whole.
+The misses of run r05 that the layout flow causes were taken on with the netlist of r05
+and the frozen outline (commit a04e2f3, ``make final`` in 18.5 minutes on 8 threads).
+Sign-off was run on the result with ``--only electrical,slack,antenna,routing,placement,
+macros,grid``, not whole.
 
-========================================  =================  ====================
-Check (sign-off's measure)                r05                trial, first layout
-========================================  =================  ====================
-antenna                                   4 nets             pass
-port buffers                              55 ports           pass
-slew over 0.75 ns at ss_100C_1v60         2,623 pins         16 pins (one clock
-                                                             gate's tree)
-setup, func ss_100C_1v60                  -0.167 ns, 20      -0.646 ns, 71
-                                          endpoints          endpoints
-hold                                      met                -0.046 ns at tt on
-                                                             s_axis_tdata[0]
+Causes and fixes:
+
+* Slew. The timer gave nets under case analysis no wires, so every slew on the
+  scan-enable tree read as met in the flow, while sign-off found 7.7 ns. Slew repair and
+  reports now lift the case analysis. The scan-enable and core-reset trees are built by
+  location from a root buffer at the pin (buf_6 leaves of at most 16 loads, buf_16
+  trunks with repeaters over 400 um), and the inverter pair in front of the clock gates'
+  test enables is folded into the tree. Placement wire estimates were about 1.5 times
+  lighter than the global routes and are raised to match.
+* Port buffers. Every port gets a buffer at placement; ``test_mode`` a buf_8 by hand,
+  and ``scan_en`` the tree's root.
+* Antennas. Every tied SRAM pin gets its own tie cell 2 um away. The kit's LEF gives
+  diode_2 a gate area that sign-off does not count, so the flow reads a copy without
+  it, and antenna repair also follows detailed routing.
+* Setup. A sizing pass on the 60 worst paths and single clock-buffer moves on
+  late-launching registers follow the repair on global routes. The ECO only upsizes and
+  repairs hold, and falls back to the routed design if it makes matters worse.
+
+========================================  =================  =================
+Figure (sign-off's measure)               r05                r07
+========================================  =================  =================
+slew over 0.75 ns, ss / tt / ff           2,623 / 595 / 225  3 / 0 / 0
+ports without a buffer                    55                 0
+antenna nets                              4                  0
+setup, func ss_100C_1v60                  -0.167 ns, 20      -0.092 ns, 4
+hold, worst (ff)                          +0.027 ns          +0.079 ns
+cell area                                 850,882 um2        932,476 um2
+utilization, final                        56.0%              61.2%
+hold-buffer share                         0.26%              0.39%
 router markers                            0                  0
-========================================  =================  ====================
+========================================  =================  =================
 
-The trial fixed the antenna, port-buffer and most slew misses, but the port buffers and
-the new tree cost setup slack on the Farrow and correlator paths and brought a hold
-miss on the sample port. It was still iterating when this record was written, so none
-of it is in the flow. The pending list keeps the figures of r05.
+The last setup miss is a 12-stage ripple-carry chain from the timing loop filter's step
+to the input stage's NCO registers across the die, which sizing cannot speed up. The
+three remaining slew pins are repair buffers' nets. DRC, clock slew at the typical
+corner and the rest of sign-off were not run on this layout, and the equivalence of its
+netlist with the RTL was not checked outside CI.

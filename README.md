@@ -12,7 +12,9 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 The block is **not signed off**. Its first whole sign-off (run r05) passed 21 checks
 and failed on antennas, one DRC rule, setup slack, clock and data slews and port
-buffers. Each miss stands in `signoff/pending` with its figure and cause. The table
+buffers. Flow fixes since then (run r07, sign-off subset) cleared the antenna and
+port-buffer misses and all but three slews, and left setup 0.092 ns short on four
+endpoints. Each miss stands in `signoff/pending` with its figure and cause. The table
 gives each target of the requirements against what the runs measured; the
 [runs record](runs/README.rst) has the run behind each figure.
 
