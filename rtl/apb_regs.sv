@@ -78,14 +78,13 @@ module apb_regs
 
   // Resets
   logic apb_domain_rst_n;
-  logic core_seen_rst_n;
-  logic control_rst_n;
+  logic core_clear;
+  logic control_clear;
 
   // Bus phases and decode
   logic        setup_phase;
   logic        capture_phase;
   logic        write_phase;
-  logic        core_ready;
   logic        status_address;
   logic        writable_address;
   logic        mapped;
@@ -134,7 +133,7 @@ module apb_regs
   logic [15:0]            status_block_count;
   logic [31:0]            status_stall_count;
 
-  // Synchronize the resets
+  // Synchronize the own reset
   reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
@@ -142,18 +141,19 @@ module apb_regs
     .rst_out_n (apb_domain_rst_n)
   );
 
-  reset_sync u_core_reset_sync (
+  // Bring each reset into the other domain as a synchronous clear
+  reset_clear u_core_clear (
     .clk       (apb_clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_seen_rst_n)
+    .clear     (core_clear)
   );
 
-  reset_sync u_control_reset_sync (
+  reset_clear u_control_clear (
     .clk       (clk),
     .rst_in_n  (apb_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (control_rst_n)
+    .clear     (control_clear)
   );
 
   // Ready out of reset
@@ -162,14 +162,6 @@ module apb_regs
       apb_pready <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge apb_clk or negedge core_seen_rst_n) begin
-    if (!core_seen_rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= 1'b1;
     end
   end
 
@@ -190,7 +182,7 @@ module apb_regs
       access_error = 1'b1;
     end else if (apb_pwrite && !writable_address) begin
       access_error = 1'b1;
-    end else if (status_address && !core_ready) begin
+    end else if (status_address && core_clear) begin
       access_error = 1'b1;
     end
   end
@@ -330,7 +322,7 @@ module apb_regs
     .update       (ctrl_write || carrier_gain_write || timing_gain_write || threshold_write),
     .source_data  (control_source),
     .target_clk   (clk),
-    .target_rst_n (control_rst_n),
+    .target_clear (control_clear),
     .scan_en      (scan_en),
     .target_data  (control_target)
   );
@@ -359,7 +351,7 @@ module apb_regs
     .source_rst_n (core_rst_n),
     .source_event (index_event),
     .target_clk   (apb_clk),
-    .target_rst_n (core_seen_rst_n),
+    .target_clear (core_clear),
     .target_event (irq_set[0])
   );
 
@@ -368,7 +360,7 @@ module apb_regs
     .source_rst_n (core_rst_n),
     .source_event (stall_event),
     .target_clk   (apb_clk),
-    .target_rst_n (core_seen_rst_n),
+    .target_clear (core_clear),
     .target_event (irq_set[1])
   );
 
@@ -419,7 +411,7 @@ module apb_regs
     .scan_en      (scan_en),
     .source_data  (status_source),
     .target_clk   (apb_clk),
-    .target_rst_n (core_seen_rst_n),
+    .target_clear (core_clear),
     .target_data  (status_copy)
   );
 

@@ -7,7 +7,7 @@ module status_crossing #(
   input  logic             scan_en,
   input  logic [WIDTH-1:0] source_data,
   input  logic             target_clk,
-  input  logic             target_rst_n,
+  input  logic             target_clear,
   output logic [WIDTH-1:0] target_data
 );
 
@@ -24,9 +24,11 @@ module status_crossing #(
   logic capture_clk;
   logic [WIDTH-1:0] snapshot;
 
-  // Raise a request whenever the last handshake has closed
-  always_ff @(posedge target_clk or negedge target_rst_n) begin
-    if (!target_rst_n) begin
+  // Raise a request whenever the last handshake has closed. The target side belongs to the
+  // source's reset, which reaches it only as a synchronous clear, because the APB side keeps
+  // running and reads the copy.
+  always_ff @(posedge target_clk) begin
+    if (target_clear) begin
       request <= 1'b0;
     end else if (request == acknowledge_seen) begin
       request <= !acknowledge_seen;
@@ -36,6 +38,7 @@ module status_crossing #(
   synchronizer u_request_sync (
     .clk   (source_clk),
     .rst_n (source_rst_n),
+    .clear (1'b0),
     .d     (request),
     .q     (request_seen)
   );
@@ -53,17 +56,15 @@ module status_crossing #(
 
   clock_gate u_capture_gate (
     .clk         (source_clk),
-    .enable      (capture || !source_rst_n),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= source_data;
-    end
+  // Keep the snapshot through a source reset, since the target may be copying it then. It is
+  // read only after a capture.
+  always_ff @(posedge capture_clk) begin
+    snapshot <= source_data;
   end
 
   // The target may copy while the acknowledge is up, so the snapshot must not move then
@@ -74,7 +75,8 @@ module status_crossing #(
 
   synchronizer u_acknowledge_sync (
     .clk   (target_clk),
-    .rst_n (target_rst_n),
+    .rst_n (1'b1),
+    .clear (target_clear),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
@@ -84,13 +86,13 @@ module status_crossing #(
 
   clock_gate u_copy_gate (
     .clk         (target_clk),
-    .enable      (copy || !target_rst_n),
+    .enable      (copy || target_clear),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
-  always_ff @(posedge copy_clk or negedge target_rst_n) begin
-    if (!target_rst_n) begin
+  always_ff @(posedge copy_clk) begin
+    if (target_clear) begin
       target_data <= '0;
     end else begin
       target_data <= snapshot;

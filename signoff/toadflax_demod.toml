@@ -64,7 +64,8 @@ reason = "the sample word carries 12-bit I and Q in bits 11:0 and 27:16; the bit
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_control_crossing.source_toggle", "u_regs.u_index_event_crossing.source_toggle", "u_regs.u_stall_event_crossing.source_toggle", "u_regs.u_status_crossing.request", "u_regs.u_status_crossing.acknowledge"]
-reason = "toggles and handshake lines, each through a two-flop synchronizer into the other clock"
+gated_by = ["u_regs.u_control_clear.clear", "u_regs.u_core_clear.clear"]
+reason = "toggles and handshake lines, each through a two-flop synchronizer into the other clock (three stages for the interrupt events); the receiving side is cleared synchronously by the other domain's reset, brought over by reset_clear"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,4 +82,4 @@ reason = "status snapshot held in the core domain, copied into the APB domain on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-reason = "asynchronous resets, asserted at once and released through two-flop reset synchronizers in each clock"
+reason = "asynchronous resets, asserted at once and released through two-flop reset synchronizers in each clock; in the other clock each is caught by such a synchronizer and resampled by two more flops into a synchronous clear"

@@ -20,6 +20,7 @@ rtl=(
   "$root/rtl/clock_gate.sv"
   "$root/rtl/synchronizer.sv"
   "$root/rtl/reset_sync.sv"
+  "$root/rtl/reset_clear.sv"
   "$root/rtl/traceback_index.sv"
   "$root/rtl/traceback.sv"
   "$root/rtl/out_fifo.sv"
