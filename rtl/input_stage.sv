@@ -253,8 +253,25 @@ module input_stage (
 
   // Take the second output from twice the step, so that the two sums run side by side
   assign step = 18'd65536 + {{4{timing_step[13]}}, timing_step};
-  assign sum0 = {2'b00, mu} + step;
-  assign sum1 = {2'b00, mu} + {step[16:0], 1'b0};
+
+  // Add each sum in two halves, the upper one for both carries, because the step comes from
+  // the loop filter across the die and a full-length carry chain then misses the period.
+  logic [9:0] low0;
+  logic [9:0] low1;
+  logic [8:0] high0_carry0;
+  logic [8:0] high0_carry1;
+  logic [8:0] high1_carry0;
+  logic [8:0] high1_carry1;
+
+  assign low0 = {1'b0, mu[8:0]} + {1'b0, step[8:0]};
+  assign high0_carry0 = {2'b00, mu[15:9]} + step[17:9];
+  assign high0_carry1 = {2'b00, mu[15:9]} + step[17:9] + 9'd1;
+  assign sum0 = {low0[9] ? high0_carry1 : high0_carry0, low0[8:0]};
+
+  assign low1 = {1'b0, mu[8:0]} + {1'b0, step[7:0], 1'b0};
+  assign high1_carry0 = {2'b00, mu[15:9]} + step[16:8];
+  assign high1_carry1 = {2'b00, mu[15:9]} + step[16:8] + 9'd1;
+  assign sum1 = {low1[9] ? high1_carry1 : high1_carry0, low1[8:0]};
 
   always_ff @(posedge nco_clk or negedge rst_n) begin
     if (!rst_n) begin
