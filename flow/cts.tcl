@@ -18,6 +18,7 @@ read_constraints
 read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_notch_cells -left 1
 
 # Build the trees
 # The SRAM clock pins stay on the root net. The tree builder balances them with the registers
@@ -25,7 +26,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # cells, since the routes of longer ones came out over the slew limit on the gated branches.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
+  -max_skew 0.15 -max_slew 0.16 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
   -distance_between_buffers 300
 
 # Count the port budgets from the built tree

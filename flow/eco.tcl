@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $npc_notch_cells -left 1
 
 # Parasitics: sign-off's own where they are given, else extracted here with each corner's rules
 # The extraction refuses a layout with shorts. Timing then falls back on placement estimates,

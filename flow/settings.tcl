@@ -14,6 +14,11 @@ set slow_lib $cell_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+
+# Cells that break npc.2 beside a neighbour
+# The tie cell breaks it on both sides, and2_0 where buf_1, o21ai_0, decap_12 and ten other
+# cells abut its left edge, so both keep a free site there that only fill_1 takes.
+set npc_notch_cells sky130_fd_sc_hd__and2_0
 set buffer_cell sky130_fd_sc_hd__buf_8
 
 # SRAM views, copied at run time without the 0.04 ns pin limit
