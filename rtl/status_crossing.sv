@@ -19,6 +19,7 @@ module status_crossing #(
 
   // Source side of the handshake
   logic request_seen;
+  logic armed;
   logic acknowledge;
   logic capture;
   logic capture_clk;
@@ -35,7 +36,10 @@ module status_crossing #(
     end
   end
 
-  synchronizer u_request_sync (
+  // Reset high, so that the request reads as low only once the target's own low has arrived
+  synchronizer #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (source_clk),
     .rst_n (source_rst_n),
     .clear (1'b0),
@@ -43,14 +47,25 @@ module status_crossing #(
     .q     (request_seen)
   );
 
+  // Answer only a request that has risen since the source reset. A short reset can cut a
+  // handshake whose acknowledge the target has already taken, and the target then copies the
+  // snapshot while its request is still up, so that request must not start a capture.
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Capture every field in the same cycle and hold them until the next request
-  assign capture = request_seen && !acknowledge;
+  assign capture = request_seen && armed && !acknowledge;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      acknowledge <= request_seen && armed;
     end
   end
 
