@@ -37,7 +37,7 @@ UNITS := u_input u_bmu u_acs_array u_regex u_traceback u_out_fifo u_loops u_regs
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH)/$(TOP).v
 
 .PHONY: all cells synth floorplan pdn scan place timing-place equivalence picture check-flow-fails \
-        check-model check-units signoff-function signoff-early ci-flow signoff \
+        check-model check-units check-units-fails signoff-function signoff-early ci-flow signoff \
         check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
 
 all: place
@@ -116,6 +116,24 @@ check-units:
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
 
+# The back-end testbench must catch a register file whose resets clear the other domain
+# asynchronously. That copy has no core_clear, so its check is left out.
+UNIT_FAULTS := $(BUILD)/faults
+
+check-units-fails:
+	rm -rf $(UNIT_FAULTS)/rtl_async_clear && mkdir -p $(UNIT_FAULTS) && cp -r rtl $(UNIT_FAULTS)/rtl_async_clear
+	patch -s -p2 -d $(UNIT_FAULTS)/rtl_async_clear < tests/faults/async_foreign_clear.patch
+	@if BACK_RTL=$(UNIT_FAULTS)/rtl_async_clear BACK_BUILD=$(UNIT_FAULTS)/back_async_clear \
+	    BACK_DEFINES=+define+NO_CORE_CLEAR tests/unit/run_back.sh > $(UNIT_FAULTS)/back_async_clear.out 2>&1; then \
+	  tail -5 $(UNIT_FAULTS)/back_async_clear.out; echo "check-units-fails: FAIL, the testbench passed the asynchronous clear"; exit 1; \
+	elif ! grep -q "moved between clock edges" $(UNIT_FAULTS)/back_async_clear.out; then \
+	  grep -v -E "Reading |Writing " $(UNIT_FAULTS)/back_async_clear.out | tail -20; \
+	  echo "check-units-fails: FAIL, the testbench failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 "moved between clock edges" $(UNIT_FAULTS)/back_async_clear.out; \
+	  echo "check-units-fails: PASS, the testbench caught the asynchronous clear"; \
+	fi
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function -D build=$(BUILD)
 
@@ -135,7 +153,7 @@ signoff: final
 	exit $$status
 
 # What CI runs
-ci: check-model check-units signoff-function ci-flow check-scan-shift check-reset-x
+ci: check-model check-units check-units-fails signoff-function ci-flow check-scan-shift check-reset-x
 
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops

@@ -23,6 +23,7 @@
     "rtl/loops.sv",
     "rtl/out_fifo.sv",
     "rtl/register_exchange.sv",
+    "rtl/reset_clear.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_32x256.sv",
     "rtl/sram_32x512.sv",
@@ -79,7 +80,9 @@
       "+test=wrong_index",
       "+test=long_lock",
       "+test=random_gaps +seed=1 +case=noisy",
-      "+test=random_gaps +seed=2 +case=clean"
+      "+test=random_gaps +seed=2 +case=clean",
+      "+test=reset_pulse",
+      "+test=bit_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,6 +23,13 @@ CASES = {
                                  timing_offset=-0.2, timing_ppm=-30.0)),
     "noisy": (6000, 5, dict(eb_n0_db=8.0, carrier_offset=1e-4, carrier_phase=1.0,
                             timing_offset=0.3, timing_ppm=50.0)),
+    "bit_order": (1200, 6, dict(carrier_offset=2e-5, carrier_phase=0.5, timing_offset=0.1,
+                                timing_ppm=10.0)),
+}
+
+# Fixed codes for words 4k and 4k + 1 of a case, earliest symbol first (0 is -3, 3 is +3)
+DIRECTED = {
+    "bit_order": ((3, 0, 0, 0, 0, 0, 0, 0), (0, 1, 2, 3, 3, 2, 1, 0)),
 }
 
 # Words skipped before counting bit errors (acquisition)
@@ -38,8 +45,14 @@ def generate(name, out_dir):
     symbols, seed, channel = CASES[name]
     print("case %s: %d symbols, seed %d, %s" % (name, symbols, seed, channel))
 
-    # Modulate and add the channel
+    # Draw the codes and place the directed words
     codes = modulator.random_codes(symbols, seed)
+    patterns = DIRECTED.get(name, ())
+    for k, pattern in enumerate(patterns):
+        for word in range(k, symbols // 8, 4):
+            codes[8 * word:8 * word + 8] = pattern
+
+    # Modulate and add the channel
     samples = modulator.modulate(codes, seed=seed, **channel)
     bits = modulator.bit_words(codes)
 
@@ -54,6 +67,11 @@ def generate(name, out_dir):
           % (len(samples), processed, blocks, len(words), demodulator.corrections))
     print("  bit errors %d of %d after word %d, symbol shift %d"
           % (errors, counted, SKIP_WORDS, shift))
+    directed = ["%04x" % bits[k] for k in range(len(patterns))]
+    if patterns:
+        wrong = [w for w in range(len(words)) if w % 4 < len(patterns) and words[w] != bits[w]]
+        print("  directed words %s, decided otherwise in words: %s"
+              % (" ".join(directed), " ".join(str(w) for w in wrong) or "none"))
 
     # Write the files
     base = os.path.join(out_dir, name)
@@ -97,6 +115,8 @@ def generate(name, out_dir):
         ("ber_after_word", SKIP_WORDS),
         ("symbol_shift", shift),
     ]
+    if patterns:
+        meta.append(("directed_words", " ".join(directed)))
     with open(base + ".meta", "w") as f:
         for key, value in meta:
             f.write("%s = %s\n" % (key, value))

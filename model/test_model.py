@@ -9,11 +9,18 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 sys.path.insert(0, HERE)
 import gen_tables  # noqa: E402
+import modulator  # noqa: E402
 import tables as T  # noqa: E402
 import toadflax_model as model  # noqa: E402
 
 CASES = os.environ.get("TOADFLAX_CASES", os.path.join(ROOT, "tests", "cases"))
 SKIP_WORDS = 64
+
+# Bit port words of two symbol sequences, earliest symbol first
+ORDER_EXAMPLES = (
+    ((+3, -3, -3, -3, -3, -3, -3, -3), 0x0002),
+    ((-3, -1, +1, +3, +3, +1, -1, -3), 0x1EB4),
+)
 
 
 def read_meta(name):
@@ -46,6 +53,33 @@ def test_wrapped_compare():
     assert model.beats(0x0001, 0xFFFF)
     assert not model.beats(0x8000, 0x0000)
     assert not model.beats(0x1234, 0x1234)
+
+
+def test_bit_order():
+    for values, word in ORDER_EXAMPLES:
+        codes = [(a + 3) // 2 for a in values]
+        assert modulator.bit_words(codes) == [word], "sent bits of %s" % (values,)
+
+        # Trace back one block whose decision words carry the same code in every state
+        demodulator = model.Demodulator()
+        for j in range(160):
+            demodulator.decisions.append(codes[j % 8] * int("55" * 8, 16))
+            demodulator.index.append(4 + j % 2)
+        demodulator.traceback(159, 0)
+        got = " ".join("%04x" % w for w in demodulator.words)
+        assert demodulator.words == [word] * 8, "%s packed as %s, not %04x" % (values, got, word)
+
+
+def test_bit_order_case():
+    words = model.read_hex(os.path.join(CASES, "bit_order.out"))
+    bits = model.read_hex(os.path.join(CASES, "bit_order.bits"))
+    for w, expected in enumerate(bits):
+        if w % 4 < 2:
+            assert expected == ORDER_EXAMPLES[w % 4][1], "sent word %d is %04x" % (w, expected)
+    directed = [w for w in range(16, len(words)) if w % 4 < 2]
+    print("  bit_order: %d directed words after word 16" % len(directed))
+    for w in directed:
+        assert words[w] == ORDER_EXAMPLES[w % 4][1], "decided word %d is %04x" % (w, words[w])
 
 
 def run_case(name):

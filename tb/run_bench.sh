@@ -18,6 +18,8 @@ runs=(
   "+test=long_lock"
   "+test=random_gaps +seed=1 +case=noisy"
   "+test=random_gaps +seed=2 +case=clean"
+  "+test=reset_pulse"
+  "+test=bit_order"
 )
 
 # Pick runs by name, as in: tb/run_bench.sh workload core_reset

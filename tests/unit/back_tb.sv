@@ -38,8 +38,11 @@ module back_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
 
-  always #6.41 clk = !clk;
-  always #20 apb_clk = !apb_clk;
+  localparam real CORE_PERIOD_NS = 12.82;
+  localparam real APB_PERIOD_NS = 40.0;
+
+  always #(CORE_PERIOD_NS / 2.0) clk = !clk;
+  always #(APB_PERIOD_NS / 2.0) apb_clk = !apb_clk;
 
   // Sequencer
   logic [1:0]  slot_cycle;
@@ -552,10 +555,114 @@ module back_tb;
     control_seen = u_regs.control_source;
   end
 
+  // A copy moves only on rising edges of the clock that reads it. A change is judged 1 ps later,
+  // because the process that records the edge may run after the change in the same time step.
+  bit clear_checks_on = 1'b0;
+
+  task automatic expect_on_edge(input string name, input realtime moved, input realtime last_edge,
+                                input string clock);
+    if (clear_checks_on && last_edge != moved) begin
+      fail($sformatf("%s moved between clock edges at %0.3f ns, last %s edge at %0.3f ns",
+                     name, moved, clock, last_edge));
+    end
+  endtask
+
+  always @(u_regs.control_target) begin
+    realtime moved;
+    moved = $realtime;
+    #1ps;
+    expect_on_edge("control_target", moved, core_edge, "core clock");
+  end
+
+  always @(u_regs.status_copy) begin
+    realtime moved;
+    moved = $realtime;
+    #1ps;
+    expect_on_edge("status_copy", moved, apb_edge, "apb_clk");
+  end
+
+  // Define NO_CORE_CLEAR for register files without the clear, such as the fault copies
+`ifndef NO_CORE_CLEAR
+  always @(u_regs.core_clear) begin
+    realtime moved;
+    moved = $realtime;
+    #1ps;
+    expect_on_edge("core_clear", moved, apb_edge, "apb_clk");
+  end
+`endif
+
+  // Receiving edges since the other domain's reset last fell and rose
+  int apb_edges_since_core_fall = 1000;
+  int apb_edges_since_core_rise = 1000;
+  int core_edges_since_apb_fall = 1000;
+  int core_edges_since_apb_rise = 1000;
+
+  always @(negedge rst_n) apb_edges_since_core_fall = 0;
+  always @(posedge rst_n) apb_edges_since_core_rise = 0;
+  always @(negedge apb_rst_n) core_edges_since_apb_fall = 0;
+  always @(posedge apb_rst_n) core_edges_since_apb_rise = 0;
+
+  // Core reset seen from the APB side: cleared by the fourth edge, released within five
+  always @(posedge apb_clk) begin
+    bit status_read;
+    bit core_held;
+    bit released;
+
+    apb_edges_since_core_fall++;
+    apb_edges_since_core_rise++;
+    status_read = apb_psel && !apb_penable && !apb_pwrite && apb_pready === 1'b1
+                  && apb_paddr >= STATUS && apb_paddr <= STALL_COUNT && apb_paddr[1:0] == 2'b00;
+    core_held = !rst_n;
+    released = rst_n && apb_edges_since_core_rise < apb_edges_since_core_fall;
+    #1;
+    if (clear_checks_on) begin
+      if (apb_edges_since_core_fall == 4 && u_regs.status_copy != '0) begin
+        fail("status copy not cleared at the fourth apb_clk edge after rst_n fell");
+      end
+      if (status_read && !apb_pslverr
+          && (apb_edges_since_core_fall == 4 || (apb_edges_since_core_fall > 4 && core_held))) begin
+        fail($sformatf("status read %03h at apb_clk edge %0d after rst_n fell without pslverr",
+                       apb_paddr, apb_edges_since_core_fall));
+      end
+      if (status_read && apb_pslverr && released && apb_edges_since_core_rise >= 6) begin
+        fail($sformatf("status read %03h at apb_clk edge %0d after rst_n rose with pslverr",
+                       apb_paddr, apb_edges_since_core_rise));
+      end
+`ifndef NO_CORE_CLEAR
+      if (released && apb_edges_since_core_rise == 5 && u_regs.core_clear) begin
+        fail("core_clear still on at the fifth apb_clk edge after rst_n rose");
+      end
+`endif
+    end
+  end
+
+  // APB reset seen from the core: defaults by the fourth edge, released within five
+  always @(posedge clk) begin
+    bit released;
+
+    core_edges_since_apb_fall++;
+    core_edges_since_apb_rise++;
+    released = apb_rst_n && core_edges_since_apb_rise < core_edges_since_apb_fall;
+    #1;
+    if (clear_checks_on) begin
+      if (core_edges_since_apb_fall == 4 && core_control() != control_defaults()) begin
+        fail($sformatf("control_target %011h at the fourth core edge after apb_rst_n fell, defaults %011h",
+                       core_control(), control_defaults()));
+      end
+`ifndef NO_CORE_CLEAR
+      if (released && core_edges_since_apb_rise == 5 && u_regs.control_clear) begin
+        fail("control_clear still on at the fifth core edge after apb_rst_n rose");
+      end
+`endif
+    end
+  end
+
   always @(posedge apb_clk) begin
     if (u_regs.u_status_crossing.copy && apb_rst_n) begin
       snapshot_copies <= snapshot_copies + 1;
-      if ($realtime - snapshot_change < 40.0) fail("status copy loaded within 40 ns of a snapshot change");
+      if ($realtime - snapshot_change < 40.0) begin
+        fail($sformatf("status copy loaded within 40 ns of a snapshot change at %0.3f ns", snapshot_change));
+      end
     end
   end
 
@@ -617,6 +724,10 @@ module back_tb;
   function automatic logic [42:0] control_of(input logic [31:0] ctrl, input logic [31:0] carrier,
                                              input logic [31:0] timing, input logic [31:0] threshold);
     return {ctrl[2:0], carrier[3:0], carrier[11:8], timing[3:0], timing[11:8], threshold[23:0]};
+  endfunction
+
+  function automatic logic [42:0] control_defaults();
+    return control_of(CTRL_RESET, CARRIER_GAIN_RESET, TIMING_GAIN_RESET, THRESHOLD_RESET);
   endfunction
 
   logic [31:0] programmed_ctrl;
@@ -723,10 +834,10 @@ module back_tb;
     @(posedge apb_clk);
     #5;
     apb_rst_n = 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     #1;
-    if (core_control() != control_of(CTRL_RESET, CARRIER_GAIN_RESET, TIMING_GAIN_RESET, THRESHOLD_RESET)) begin
-      fail("core control copy not at defaults 3 core cycles into an APB reset");
+    if (core_control() != control_defaults()) begin
+      fail("core control copy not at defaults 4 core cycles into an APB reset");
     end
     if (apb_pready) fail("pready high in APB reset");
     repeat (3) @(posedge apb_clk);
@@ -738,6 +849,8 @@ module back_tb;
   endtask
 
   string trace_directory;
+  logic [31:0] copy_before;
+  int    copies_before;
   int    reference_count;
   int    held_start;
   int    stall_before;
@@ -823,6 +936,9 @@ module back_tb;
     expect_read(IRQ_ENABLE, 32'h3, 1'b0);
     expect_write(IRQ_ENABLE, 32'h0, 1'b0);
     $display("register map and reset values match");
+
+    // Judge every clear from here on, since the copies start from unknown values
+    clear_checks_on = 1'b1;
 
     // Full rate: no slot may be lost
     $display("streaming at full rate");
@@ -935,6 +1051,146 @@ module back_tb;
     repeat (400) @(posedge clk);
     if (words_received != words_due) fail("extra words after the restart");
     $display("all %0d words match after a core reset, %0d status reads", words_received, status_reads);
+
+    // Restart the stream for the resets near the other clock's edges
+    $display("checking each reset's clear in the other domain while streaming");
+    input_percent = 100;
+    idle_percent = 0;
+    ready_percent = 100;
+    stream_setup(3000);
+    core_reset_pulse();
+    apb_idle(6);
+    wait_words(40);
+
+    // APB reset falling 1 ns before a core clock edge, held for three APB cycles
+    control_write(CTRL, 32'h2);
+    control_write(INDEX_THRESHOLD, 32'h0012_3456);
+    @(posedge clk);
+    #(CORE_PERIOD_NS - 1.0);
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    if (core_control() != control_defaults()) fail("control copy not at defaults 4 core edges after apb_rst_n fell");
+    repeat (3) @(posedge apb_clk);
+    #7;
+    apb_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #1;
+    reset_programmed();
+    expect_programmed("after an APB reset 1 ns before a core edge");
+    $display("APB reset 1 ns before a core edge: defaults within 4 core edges");
+
+    // Leave an odd count of index events behind, with IRQ_STATUS cleared
+    expect_write(IRQ_ENABLE, 32'h3, 1'b0);
+    index_event_request += 3;
+    apb_idle(10);
+    expect_read(IRQ_STATUS, 32'h1, 1'b0);
+    expect_write(IRQ_STATUS, 32'h3, 1'b0);
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+    if (u_regs.u_index_event_crossing.source_toggle !== 1'b1) fail("index event count is even before the core reset");
+    wait_words(words_received + 8);
+
+    // Core reset falling 1 ns before the setup-phase edge of a status read
+    @(posedge apb_clk);
+    #1;
+    fork
+      apb_transfer(1'b0, SYMBOL_COUNT, '0, read_data, read_error);
+      begin
+        #(APB_PERIOD_NS - 2.0);
+        copy_before = u_regs.status_symbol_count;
+        rst_n = 1'b0;
+      end
+    join
+    if (read_error || read_data !== copy_before || copy_before == 0) begin
+      fail($sformatf("SYMBOL_COUNT read across the rst_n fall gave %0d, pslverr %0d, last copy %0d",
+                     read_data, read_error, copy_before));
+    end
+
+    // From the fourth edge on the status registers answer pslverr
+    apb_idle(1);
+    expect_read(SYMBOL_COUNT, '0, 1'b1);
+    expect_read(STATUS, '0, 1'b1);
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+    rst_n = 1'b1;
+    last_symbol_count = '0;
+    copies_before = snapshot_copies;
+    apb_idle(5);
+    apb_transfer(1'b0, SYMBOL_COUNT, '0, read_data, read_error);
+    if (read_error) fail("SYMBOL_COUNT pslverr at the sixth apb_clk edge after rst_n rose");
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+    if (irq) fail("irq after a core reset that followed an odd count of index events");
+    wait_words(16);
+    if (snapshot_copies == copies_before) fail("no status copy after the core reset");
+    $display("core reset 1 ns before a read's setup edge: last copy, then pslverr, then %0d copies",
+             snapshot_copies - copies_before);
+
+    // APB reset pulse of 5 ns between two core edges
+    control_write(CTRL, 32'h1);
+    control_write(TIMING_GAIN, 32'h0000_0507);
+    @(posedge clk);
+    #3;
+    apb_rst_n = 1'b0;
+    #5;
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    if (core_control() != control_defaults()) fail("control copy not at defaults 4 core edges after a 5 ns APB reset");
+    apb_idle(3);
+    reset_programmed();
+    expect_programmed("after a 5 ns APB reset");
+    control_write(CARRIER_GAIN, 32'h0000_0C04);
+    expect_programmed("after a write following a 5 ns APB reset");
+    $display("5 ns APB reset: defaults within 4 core edges, writes reach the core again");
+
+    // Core reset pulse of 10 ns between two apb_clk edges, after one more index event
+    expect_write(IRQ_ENABLE, 32'h3, 1'b0);
+    index_event_request++;
+    apb_idle(10);
+    expect_read(IRQ_STATUS, 32'h1, 1'b0);
+    expect_write(IRQ_STATUS, 32'h1, 1'b0);
+    if (u_regs.u_index_event_crossing.source_toggle !== 1'b1) fail("index event count is even before the core reset");
+    @(posedge apb_clk);
+    #3;
+    rst_n = 1'b0;
+    #10;
+    rst_n = 1'b1;
+    last_symbol_count = '0;
+    copies_before = snapshot_copies;
+    apb_idle(3);
+    expect_read(SYMBOL_COUNT, '0, 1'b1);
+    apb_transfer(1'b0, SYMBOL_COUNT, '0, read_data, read_error);
+    if (read_error) fail("SYMBOL_COUNT pslverr at the sixth apb_clk edge after a 10 ns rst_n pulse");
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+    wait_words(16);
+    if (snapshot_copies == copies_before) fail("no status copy after the 10 ns core reset");
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+    if (irq) fail("irq after a 10 ns core reset");
+    $display("10 ns core reset: pslverr at the fourth apb_clk edge, %0d copies since, IRQ_STATUS 0",
+             snapshot_copies - copies_before);
+
+    // Sweep the pulse over an apb_clk period, starting at the first edge that samples the
+    // core's acknowledge of a snapshot request. The APB side then still holds that acknowledge
+    // while the restarted core answers the same request again.
+    for (int delay = 1; delay < 40; delay += 3) begin
+      @(posedge u_regs.u_status_crossing.acknowledge);
+      @(posedge apb_clk);
+      #(delay);
+      rst_n = 1'b0;
+      #10;
+      rst_n = 1'b1;
+      last_symbol_count = '0;
+      apb_idle(12);
+      $display("10 ns core reset %0d ns after the acknowledge reached apb_clk", delay);
+    end
+    copies_before = snapshot_copies;
+    wait_words(16);
+    if (snapshot_copies == copies_before) fail("no status copy after the 10 ns core resets");
+    expect_read(IRQ_STATUS, 32'h0, 1'b0);
+
+    wait_words(words_due);
+    repeat (400) @(posedge clk);
+    if (words_received != words_due) fail("extra words after the reset pulses");
+    $display("all %0d words match after the reset pulses, %0d status reads", words_received, status_reads);
 
     if (snapshot_copies < 1000 || control_loads < 20) fail("too few crossing transfers checked");
     $display("%0d status copies and %0d control loads met their stability bound", snapshot_copies, control_loads);

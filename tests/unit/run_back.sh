@@ -3,9 +3,16 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/back
 sram=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_sram_macros/verilog
+
+# Another copy of the RTL can be tested with BACK_RTL, built in BACK_BUILD, with extra
+# testbench defines in BACK_DEFINES (such as +define+NO_CORE_CLEAR)
+rtl_folder=$(cd "${BACK_RTL:-$root/rtl}" && pwd)
+build=${BACK_BUILD:-$root/build/back}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
+defines=${BACK_DEFINES:-}
+echo "testing $rtl_folder in $build"
 
 for f in "$sram/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$sram/sky130_sram_1kbyte_1rw1r_8x1024_8.v"; do
   if [ ! -f "$f" ]; then
@@ -15,19 +22,19 @@ for f in "$sram/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$sram/sky130_sram_1kbyte_1
 done
 
 rtl=(
-  "$root/rtl/toadflax_pkg.sv"
-  "$root/rtl/toadflax_tables_pkg.sv"
-  "$root/rtl/clock_gate.sv"
-  "$root/rtl/synchronizer.sv"
-  "$root/rtl/reset_sync.sv"
-  "$root/rtl/reset_clear.sv"
-  "$root/rtl/traceback_index.sv"
-  "$root/rtl/traceback.sv"
-  "$root/rtl/out_fifo.sv"
-  "$root/rtl/control_crossing.sv"
-  "$root/rtl/status_crossing.sv"
-  "$root/rtl/event_crossing.sv"
-  "$root/rtl/apb_regs.sv"
+  "$rtl_folder/toadflax_pkg.sv"
+  "$rtl_folder/toadflax_tables_pkg.sv"
+  "$rtl_folder/clock_gate.sv"
+  "$rtl_folder/synchronizer.sv"
+  "$rtl_folder/reset_sync.sv"
+  "$rtl_folder/reset_clear.sv"
+  "$rtl_folder/traceback_index.sv"
+  "$rtl_folder/traceback.sv"
+  "$rtl_folder/out_fifo.sv"
+  "$rtl_folder/control_crossing.sv"
+  "$rtl_folder/status_crossing.sv"
+  "$rtl_folder/event_crossing.sv"
+  "$rtl_folder/apb_regs.sv"
 )
 cells=$root/tests/unit/cells/sky130_fd_sc_hd__sdlclkp_2.v
 
@@ -51,13 +58,14 @@ else
 fi
 
 echo "== build"
+# shellcheck disable=SC2086
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --x-assign unique --x-initial unique \
-  --Mdir "$build/obj" --top-module back_tb -o back_tb \
+  --Mdir "$build/obj" --top-module back_tb -o back_tb $defines \
   "${rtl[@]}" \
-  "$root/rtl/symbol_sequencer.sv" \
-  "$root/rtl/sram_32x256.sv" \
-  "$root/rtl/sram_8x1024.sv" \
+  "$rtl_folder/symbol_sequencer.sv" \
+  "$rtl_folder/sram_32x256.sv" \
+  "$rtl_folder/sram_8x1024.sv" \
   "$sram/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   "$sram/sky130_sram_1kbyte_1rw1r_8x1024_8.v" \
   "$cells" \
