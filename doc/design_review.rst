@@ -114,6 +114,40 @@ last column names the check exactly, and says where a check is not yet in place.
        branch-metric unit by 39% and the die by 7%, so they were not taken.
      - The route stage, which stops on any marker the detailed route leaves; sign-off
        routing; runs records r04 to r06.
+   * - R12
+     - Found in a second review of the plan. Each reset was asserted
+       asynchronously in the other domain too, through a reset synchronizer whose
+       output cleared that domain's copies. An APB reset just before a core edge
+       then cleared the core's control copy while running core registers sampled
+       it, so some could take the old value, some the new, and some go metastable.
+       A core reset did the same to the APB status copy in the middle of a read.
+       Plain two-flop synchronizing of the assertion instead would miss a core reset
+       shorter than one APB period and leave the status handshake split.
+     - serious
+     - Each reset reaches the other domain as a synchronous clear: caught at once
+       by a reset synchronizer of the receiving clock, so a pulse of any length
+       holds, then resampled by two flops (``reset_clear``). The core snapshot has no
+       reset and the core answers only a request that rises after its own reset, and
+       the interrupt event synchronizers have a third stage so that the
+       clear always masks the toggle that the reset flips back (Clocks, resets and
+       modes).
+     - Back-end unit testbench: the core's control copy and the APB status copy may
+       change only on their own clock's edges, under resets placed 1 ns before an
+       edge and under short pulses (fails on the earlier design, ``make
+       check-units-fails``); bench run ``test=reset_pulse``; sign-off crossings.
+   * - R13
+     - Found in a second review of the plan. The plan named the fields of the sample
+       word but not where the earliest symbol stands in ``bit_data`` or which code
+       stands for each symbol value. A first symbol of +3 with seven of -3 packs as
+       0x0003 or 0xC000 under two natural readings, and RTL, model and testbench
+       could agree on either while the decoder expects the other.
+     - serious
+     - The specification already put the earliest symbol in bits [1:0] and gave the
+       Gray code of each value. The bit order within a symbol is now stated as well
+       (the code's high bit in bit 2i+1), with two worked words (Toadflax-DEMOD
+       interface, Bit port).
+     - Model test of the two worked words; bench run ``test=bit_order`` with the
+       words typed into the testbench.
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty

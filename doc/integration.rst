@@ -50,9 +50,14 @@ Clocks and resets
 
 ``clk`` (78 MHz) and ``apb_clk`` (25 MHz) are asynchronous. Each has its own reset,
 ``rst_n`` and ``apb_rst_n``, asserted asynchronously and released inside the block
-through two-flop synchronizers. You may reset either domain alone. A core reset keeps
-the programmed control registers. An APB reset returns the core's copy of them to
-the defaults.
+through two-flop synchronizers. You may reset either domain alone, with a pulse of any
+length, while the other domain runs. A core reset keeps the programmed control
+registers. An APB reset returns the core's copy of them to the defaults within four
+``clk`` cycles. Inside the block each reset reaches the other domain only as a
+synchronous clear, so the running domain never sees a register change between its
+clock edges. Avoid asserting ``apb_rst_n`` within three ``clk`` cycles of a control
+write, since the core's copy can then hold a mix of old and new bits until the
+defaults load.
 
 Drive every input with the equivalent of sky130_fd_sc_hd__buf_2. Every output is
 timed into 10 fF.

@@ -48,8 +48,20 @@ Bit port
 --------
 
 A word leaves in every cycle in which ``bit_valid`` and ``bit_ready`` are both high.
-``bit_data`` holds eight symbols, the earliest in bits [1:0], each as the Gray code of
-its symbol value: -3 is 00, -1 is 01, +1 is 11 and +3 is 10. ``bit_data`` and
+``bit_data`` holds eight symbols. Symbol i of the word (i = 0 is the earliest) stands in
+bits [2i+1:2i] as the Gray code of its value, with the code's high bit in bit 2i+1:
+
+=======  ==========  ========
+Symbol   bit 2i+1    bit 2i
+=======  ==========  ========
+-3       0           0
+-1       0           1
++1       1           1
++3       1           0
+=======  ==========  ========
+
+For example, +3 followed by seven symbols of -3 gives 0x0002, and the symbols -3, -1, +1,
++3, +3, +1, -1, -3 give 0x1EB4. ``bit_data`` and
 ``bit_valid`` are stable while ``bit_valid`` is high and ``bit_ready`` is low.
 ``bit_valid`` is low during the core reset. After a core reset the first word holds
 symbols 0 to 7 of the samples that arrive after the reset.
@@ -60,7 +72,10 @@ Registers
 All registers are 32 bits wide. Reserved bits read 0. An access to an unmapped
 address, a write to a read-only register, and any access to a status register
 (0x020 to 0x03C) while the core alone is in reset complete with ``apb_pslverr`` high
-and do nothing. Every access completes in its first access-phase cycle.
+and do nothing. The APB side sees a core reset from the fourth ``apb_clk`` edge after
+``rst_n`` falls at the latest until at most the fifth edge after it rises. Until then a
+status read returns the last copy, and afterwards every status register reads 0 until
+the core's first snapshot arrives. Every access completes in its first access-phase cycle.
 
 ======  =================  ======  ============  =========================================
 Offset  Name               Access  Reset         Fields

@@ -448,20 +448,36 @@ core_clk  ``clk``      12.82 ns  40 ns
 apb_clk   ``apb_clk``  40 ns     40 ns
 ========  ===========  ========  ========
 
-The clocks are asynchronous. ``rst_n`` and ``apb_rst_n`` are asserted asynchronously and
-released through two-flop reset synchronizers, which ``test_mode`` bypasses.
+The clocks are asynchronous. ``rst_n`` resets the ``core_clk`` domain and ``apb_rst_n``
+the ``apb_clk`` domain. Each is asserted asynchronously in its own domain and released
+through a two-flop reset synchronizer, which ``test_mode`` bypasses.
 
 Control registers live in the APB domain and cross to the core as held values,
 qualified by a toggle through a synchronizer. Status crosses back as a snapshot with
 request and acknowledge, and the core takes a new snapshot only after the acknowledge
-has returned. The core's copy of the control registers is reset by ``apb_rst_n``
-synchronized to ``core_clk``, and the APB copy of the status by ``rst_n`` synchronized
-to ``apb_clk``. A core reset alone therefore keeps the programmed control, and an APB
-reset alone returns the core's control copy to its defaults within 3 core cycles.
+has returned. The core's copy of the control registers belongs to ``apb_rst_n``, and
+the APB copy of the status, its handshake and the interrupt event synchronizers belong
+to ``rst_n``. A core reset alone therefore keeps the programmed control, and an APB
+reset alone returns the core's control copy to its defaults.
+
+A reset never clears a register of the other domain asynchronously, because that
+domain keeps running and samples the register on its own edges. Each reset is caught
+in the other domain by a reset synchronizer of that clock, which asserts at once and
+so holds a pulse of any length, and a second two-flop synchronizer turns it into a
+synchronous clear. The clear takes effect on the fourth edge of the receiving clock
+after the reset is asserted at the latest, and ends within five edges of its release.
+The core snapshot has no reset, so that it stays still while the APB side may be
+copying it, and after a core reset the core answers only a request that has risen since,
+so a handshake that a short reset cut off finishes on the old snapshot. An interrupt event synchronizer has three stages, so the clear always
+arrives before a toggle that the core reset has flipped back, and a reset never
+raises an interrupt. A control write that the APB reset interrupts within three core
+cycles can leave a mix of old and new bits in the core's copy for up to four cycles.
+Each bit is then sampled by one register only, so every reader sees the same value.
 
 While the core is in reset, ``s_axis_tready`` and ``bit_valid`` are low. While the APB
-domain is in reset, ``apb_pready`` is low. An APB access to a status register while the
-core alone is in reset completes with ``apb_pslverr`` high.
+domain is in reset, ``apb_pready`` is low. An APB access to a status register completes
+with ``apb_pslverr`` high while the clear from ``rst_n`` is on in the APB domain, which
+covers the core reset with the delays above.
 
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1,
 with both clocks at 25 MHz. There are nine scan chains, 0 to 7 in ``core_clk`` and 8 in
