@@ -50,6 +50,10 @@ set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 H
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Build the core logic for 0.8 ns more than the constraints ask, which the layout's clock
+# skew, wires and scan take from the branch-metric paths
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+
 synthesize -stages $out/stages
 report_results
 write_hints $out/hints
