@@ -24,9 +24,12 @@ set_placement_padding -masters $npc_notch_cells -left 1
 # The SRAM clock pins stay on the root net. The tree builder balances them with the registers
 # around them, which the clock report shows per macro. No tree wire runs over 300 um between
 # cells, since the routes of longer ones came out over the slew limit on the gated branches.
+# The tree may spend up to 0.3 ns of skew on the data paths. With the skew held to 0.15 ns,
+# the branch-metric and ACS paths missed by 0.37 ns after routing (run r08, trial b2), and
+# with the skew freed by 0.30 ns.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -max_skew 0.15 -max_slew 0.16 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
+  -max_skew 0.45 -useful_skew 0.3 -max_slew 0.16 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
   -distance_between_buffers 300
 
 # Count the port budgets from the built tree

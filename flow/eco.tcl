@@ -49,6 +49,11 @@ proc load_parasitics {} {
 # Setup to reach by the flow's own extraction, which reads about 0.2 ns below sign-off's
 set eco_setup_margin 0.05
 
+
+# Clock-pin slew at the slow corner that keeps sign-off's 150 ps at the typical corner
+# A detoured tree net read 0.44 ns here against 0.27 ns at the typical corner in run r08.
+set clock_slew_limit 0.22
+
 load_parasitics
 set setup [worst_slack max slow]
 set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
@@ -59,91 +64,124 @@ puts "eco: routed design, setup $setup ns at the slow corner, hold $hold ns, $sl
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_before.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_before.rpt
 
-if {$setup >= $eco_setup_margin && $hold >= 0 && $slews == 0} {
+set clock_pins [count_slow_clock_pins $clock_slew_limit]
+puts "eco: $clock_pins clock pins over $clock_slew_limit ns"
+if {$setup >= $eco_setup_margin && $hold >= 0 && $slews == 0 && $clock_pins == 0} {
   puts "eco: nothing to mend"
   write_db $build/6_eco.odb
   write_def $build/6_eco.def
   exit
 }
 
-# Record the cells as routed
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# One round of mending inside an incremental global route
+# Sizing mends slew and setup. Buffers that the repairs add here find no room near their nets in
+# the full rows, and their detours cost more than they gain. Only hold, and the few nets whose
+# slew no driver size mends, get new cells.
+proc mend_round {round} {
+  global build reports eco_setup_margin sizing_path_count sizing_rounds clock_slew_limit
 
-# Mend the misses inside an incremental global route, by sizing alone for slew and setup
-# Buffers that the repairs add here find no room near their nets in the full rows, and their
-# detours cost more than they gain, so only hold gets new cells.
-global_route -start_incremental
-without_straps {
-  puts "eco: [size_slew_drivers 3] drivers upsized for slew"
-}
-if {[worst_slack max slow] < $eco_setup_margin} {
-  puts "eco: [size_worst_paths $eco_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
-}
-if {[worst_slack min fast] < 0 || [worst_slack min slow] < 0} {
-  repair_timing -hold -hold_margin 0.0
-}
+  # Record the cells as routed
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-# Legalize the new and resized cells
-# The rows are full here, so the neighbours may shift to make room rather than the new cells
-# landing far from their nets. Every net of a moved cell is routed again below.
-detailed_placement
+  global_route -start_incremental
+  # A later round splits at once, since a resized driver reads as mended on the old wires and
+  # then its net is detoured again
+  without_straps {
+    if {$round == 1} {
+      puts "eco: round $round, [size_slew_drivers 3] drivers upsized for slew"
+    }
+    puts "eco: round $round, [split_slow_nets sky130_fd_sc_hd__buf_8] detoured nets split by a buffer"
+  }
+  puts "eco: round $round, [split_slow_clock_nets sky130_fd_sc_hd__clkbuf_8 $clock_slew_limit] clock nets split by a buffer"
+  if {$round == 1 && [worst_slack max slow] < $eco_setup_margin} {
+    puts "eco: [push_out_captures $eco_setup_margin sky130_fd_sc_hd__clkbuf] registers clocked later"
+    puts "eco: [size_worst_paths $eco_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
+  }
+  # Hold keeps a little margin after the later clocks of the first round, which take some of it
+  set hold_margin [expr {$round == 1 ? 0.05 : 0.0}]
+  if {[worst_slack min fast] < $hold_margin || [worst_slack min slow] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
-# Take the wires off every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  # Legalize the new and resized cells
+  # The rows are full here, so the neighbours may shift to make room rather than the new cells
+  # landing far from their nets. Every net of a moved cell is routed again below.
+  detailed_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+  puts "eco: round $round, [dict size $touched] nets to route again"
+  global_route -end_incremental
 
-# Route the changes, then mend the antennas that the new wires break
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-  puts "eco: $antennas antenna violations, round $round"
-  if {$antennas == 0} {
-    break
-  }
+  # Route the changes, then mend the antennas that the new wires break
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    puts "eco: round $round, $antennas antenna violations, pass $pass"
+    if {$antennas == 0} {
+      break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set markers [detailed_route_num_drvs]
+  puts "eco: round $round, $markers rule markers after the ECO route"
+  return $markers
 }
-set markers [detailed_route_num_drvs]
-puts "eco: $markers rule markers after the ECO route"
 
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
-
-# Timing after the ECO, which gives way to the routed design if it made matters worse
-# A setup loss of up to 0.05 ns is borne, since the ECO mends slews at the same time.
-load_parasitics
-set setup_after [worst_slack max slow]
-set hold_after [expr {min([worst_slack min fast], [worst_slack min slow])}]
-without_straps {
-  set slews_after [report_slew eco_after]
+# Mend, and mend again the slews that the new routes still break
+# A split net can be detoured again, which shows only once it is routed and extracted. Each
+# round is kept only if it leaves no router marker, hold no worse, fewer pins over a limit and
+# setup no more than 0.05 ns worse (0.02 ns after the first round, which also mends setup).
+# Otherwise the last kept round, or the routed design, passes through.
+file copy -force $build/6_route.odb $build/6_eco.odb
+file copy -force $build/6_route.def $build/6_eco.def
+set kept [list $setup $hold [expr {$slews + $clock_pins}]]
+for {set round 1} {$round <= 3} {incr round} {
+  set markers [mend_round $round]
+  load_parasitics
+  set setup_now [worst_slack max slow]
+  set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
+  without_straps {
+    set slews_now [report_slew eco_round_$round]
+  }
+  set over_now [expr {$slews_now + [count_slow_clock_pins $clock_slew_limit]}]
+  puts "eco: after round $round, setup $setup_now ns, hold $hold_now ns, $over_now pins over a slew limit"
+  lassign $kept setup_kept hold_kept over_kept
+  set allowance [expr {$round == 1 ? 0.05 : 0.02}]
+  if {$markers > 0 || $hold_now < min($hold_kept, 0) || $setup_now < min($setup_kept, 0) - $allowance || ($over_now > $over_kept) || ($round > 1 && $over_now == $over_kept)} {
+    puts "eco: round $round made matters worse, so the last kept design passes through"
+    break
+  }
+  write_db $build/6_eco.odb
+  write_def $build/6_eco.def
+  set kept [list $setup_now $hold_now $over_now]
+  report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_after.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_after.rpt
+  if {$over_now == 0} {
+    break
+  }
 }
-puts "eco: after the ECO, setup $setup_after ns at the slow corner, hold $hold_after ns, $slews_after pins over the slew limit"
-report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_after.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_after.rpt
-if {$markers > 0 || $setup_after < min($setup, 0) - 0.05 || $hold_after < min($hold, 0) || $slews_after > $slews} {
-  puts "eco: the ECO made matters worse, so the routed design passes through"
-  file copy -force $build/6_route.odb $build/6_eco.odb
-  file copy -force $build/6_route.def $build/6_eco.def
-}
+lassign $kept setup_after hold_after over_after
+puts "eco: after the ECO, setup $setup_after ns at the slow corner, hold $hold_after ns, $over_after pins over a slew limit"

@@ -292,7 +292,7 @@ proc size_slew_drivers {rounds} {
     with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
     set drivers [dict create]
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
-      set pin [get_pins -quiet $pin]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
       if {$pin eq ""} continue
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
@@ -314,6 +314,209 @@ proc size_slew_drivers {rounds} {
     }
   }
   return $sized
+}
+
+# Manhattan distance from a point to the middle of a group of loads
+proc group_distance {group x y} {
+  set gxs [lmap load $group {lindex $load 2}]
+  set gys [lmap load $group {lindex $load 3}]
+  expr {abs([tcl::mathop::+ {*}$gxs] / double([llength $gxs]) - $x) + abs([tcl::mathop::+ {*}$gys] / double([llength $gys]) - $y)}
+}
+
+# Split each signal net that stays over the slew limit after its driver has reached full size
+# The router detours some nets in the crowded branch-metric rows several times over their span,
+# and no driver meets the limit through such a wire. Where the loads lie in two groups more
+# than 50 um apart, as when a scan input lies across the rows from the rest, a buffer halfway
+# to the farther group takes it alone. Otherwise a buffer halfway to the loads takes them all.
+proc split_slow_nets {buffer} {
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] $net
+  }
+  set block [ord::get_db_block]
+  set split 0
+  dict for {name net} $nets {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list [$iterm getInst] [$iterm getMTerm] $x $y]
+      }
+    }
+    lassign $driver driver_x driver_y
+
+    # A port alone on the net gets a buffer halfway to its pin
+    if {$driver ne "" && ![llength $loads] && [llength [$db_net getBTerms]]} {
+      set box [[lindex [$db_net getBTerms] 0] getBBox]
+      set x [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / 1000.0}]
+      set y [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / 1000.0}]
+      if {[catch {insert_buffer -buffer_cell $buffer -net $net -location [list $x $y] -buffer_name split_buffer -net_name split_net}]} {
+        puts "split: $name not split"
+      } else {
+        incr split
+      }
+      continue
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+
+    # Loads in two groups across the widest gap along the net's longer side
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set spread_x [expr {max($driver_x, [tcl::mathfunc::max {*}$xs]) - min($driver_x, [tcl::mathfunc::min {*}$xs])}]
+    set spread_y [expr {max($driver_y, [tcl::mathfunc::max {*}$ys]) - min($driver_y, [tcl::mathfunc::min {*}$ys])}]
+    set axis [expr {$spread_x >= $spread_y ? 2 : 3}]
+    set sorted [lsort -integer -index $axis $loads]
+    set gap 0
+    set cut 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set width [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$width > $gap} {
+        set gap $width
+        set cut $i
+      }
+    }
+
+    # Far group alone from halfway to it, or all loads from halfway to them
+    set group $loads
+    if {$gap > 50000} {
+      set first [lrange $sorted 0 [expr {$cut - 1}]]
+      set second [lrange $sorted $cut end]
+      set group [expr {[group_distance $first $driver_x $driver_y] > [group_distance $second $driver_x $driver_y] ? $first : $second}]
+    }
+    set gxs [lmap load $group {lindex $load 2}]
+    set gys [lmap load $group {lindex $load 3}]
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$gxs] / double([llength $gxs])) / 2.0 / 1000.0}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$gys] / double([llength $gys])) / 2.0 / 1000.0}]
+    if {[llength $group] == [llength $loads]} {
+      set failed [catch {insert_buffer -buffer_cell $buffer -net $net -location [list $x $y] -buffer_name split_buffer -net_name split_net}]
+    } else {
+      set pins {}
+      foreach load $group {
+        lassign $load inst mterm
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+          if {[get_property $pin name] eq [$mterm getName]} {
+            lappend pins $pin
+          }
+        }
+      }
+      set failed [catch {insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name split_buffer -net_name split_net}]
+    }
+    if {$failed} {
+      puts "split: $name not split"
+    } else {
+      incr split
+    }
+  }
+  return $split
+}
+
+# Register and macro clock pins over a slew at the slow corner, as a dictionary of their nets
+proc slow_clock_pins {limit} {
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $over
+}
+
+proc count_slow_clock_pins {limit} {
+  set count 0
+  dict for {net pins} [slow_clock_pins $limit] {
+    incr count [llength $pins]
+  }
+  return $count
+}
+
+# Drive the clock pins over the limit from a new buffer among them
+# Only the router's detours put a tree net over the limit, since the tree aims well below it.
+proc split_slow_clock_nets {buffer limit} {
+  set split 0
+  dict for {name pins} [slow_clock_pins $limit] {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set inst [register_inst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / 1000.0}]
+    if {![catch {insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name split_clock_buffer -net_name split_clock_net}]} {
+      incr split
+    }
+  }
+  return $split
+}
+
+# Delay the clocks of the registers that end the setup paths under a target, where their own
+# paths and hold leave room
+# The tree brings some capture registers up to 0.5 ns before the registers that launch into
+# them (run r08), which no sizing recovers. A clock buffer in front of their clock pins gives
+# back its delay. Registers on one tree net share a buffer, sized by their count.
+proc push_out_captures {target buffer} {
+  set groups [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -of_objects $endpoint]
+    if {[regexp {sram} [get_name [get_lib_cells -of_objects $cell]]]} continue
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        set clock_pin $pin
+      }
+    }
+    if {$clock_pin eq ""} continue
+
+    # Room on the register's own paths and in its hold
+    set need [expr {$target - [get_property $path slack]}]
+    set onward 1e30
+    foreach onward_path [find_timing_paths -path_delay max -scenes slow -from $cell -group_path_count 1] {
+      set onward [expr {min($onward, [get_property $onward_path slack])}]
+    }
+    set hold 1e30
+    foreach hold_path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $hold_path slack])}]
+    }
+    if {$onward < $need + 0.2 || $hold < 0.5} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+
+  set block [ord::get_db_block]
+  set pushed 0
+  dict for {net pins} $groups {
+    set xs {}
+    set ys {}
+    foreach pin [lsort -unique $pins] {
+      set inst [register_inst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / 1000.0}]
+    set size [expr {[llength $xs] <= 6 ? 2 : ([llength $xs] <= 16 ? 4 : 8)}]
+    if {![catch {insert_buffer -buffer_cell ${buffer}_$size -load_pins [lsort -unique $pins] -location [list $x $y] -buffer_name skew_buffer -net_name skew_net}]} {
+      incr pushed [llength [lsort -unique $pins]]
+    }
+  }
+  return $pushed
 }
 
 # Register of the design by the name that the timing reports give
