@@ -18,7 +18,7 @@ read_constraints
 read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $npc_notch_cells -left 1
+set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 
 # Build the trees
 # The SRAM clock pins stay on the root net. The tree builder balances them with the registers

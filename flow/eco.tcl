@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $npc_notch_cells -left 1
+set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 
 # Parasitics: sign-off's own where they are given, else extracted here with each corner's rules
 # The extraction refuses a layout with shorts. Timing then falls back on placement estimates,
@@ -48,6 +48,10 @@ proc load_parasitics {} {
 
 # Setup to reach by the flow's own extraction, which reads about 0.2 ns below sign-off's
 set eco_setup_margin 0.05
+
+# Slew to reach by the same extraction, which reads some long nets' slews about 7% lighter
+# than sign-off's (a detoured net read 0.71 ns here and 0.762 ns at sign-off in run r09)
+set_max_transition 0.68 [current_design]
 
 
 # Clock-pin slew at the slow corner that keeps sign-off's 150 ps at the typical corner

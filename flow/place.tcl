@@ -26,7 +26,7 @@ puts [format "place: %.0f um2 of cells and taps enter placement, utilization %.2
 
 # First placement, for the chain order
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $npc_notch_cells -left 1
+set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 global_placement -density $placement_density -random_seed $placement_seed
 
 # Clock domain of a register, traced back through buffers and clock gates to a port

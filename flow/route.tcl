@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 read_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $npc_notch_cells -left 1
+set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 
 # Global route
 # The lower layers lose most to pin access and the met1 rails, so they are cut hardest. The

@@ -17,7 +17,9 @@ set tie_cell sky130_fd_sc_hd__conb_1
 
 # Cells that break npc.2 beside a neighbour
 # The tie cell breaks it on both sides, and2_0 where buf_1, o21ai_0, decap_12 and ten other
-# cells abut its left edge, so both keep a free site there that only fill_1 takes.
+# cells abut its own left edge, which a mirrored and2_0 turns to the right. Both keep a free
+# site on each side, which only fill_1 takes. No other pair of the cells in use breaks it, in
+# either orientation.
 set npc_notch_cells sky130_fd_sc_hd__and2_0
 set buffer_cell sky130_fd_sc_hd__buf_8
 
