@@ -49,6 +49,7 @@ without_straps {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+puts "cts: [buffer_bare_ports $buffer_cell] ports buffered again after the repair"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.12
 detailed_placement

@@ -19,6 +19,59 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# Put fill_1 in the free site beside each padded cell before the decaps go in
+# The site that the placement padding keeps is often part of a wider gap, which a decap then
+# fills right up to the cell, and a decap against and2_0 breaks npc.2 (13 markers in run r10).
+set block [ord::get_db_block]
+set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+set site_width [$fill_master getWidth]
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[$fill_master getSite] getHeight]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+set guards 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $tie_cell {*}$npc_notch_cells]} continue
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {![dict exists $rows $y]} continue
+  foreach x [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
+    set orient ""
+    foreach span [dict get $rows $y] {
+      lassign $span low high row_orient
+      if {$x >= $low && $x + $site_width <= $high} {
+        set orient $row_orient
+      }
+    }
+    if {$orient eq ""} continue
+    set free 1
+    foreach span [dict get $taken $y] {
+      lassign $span low high
+      if {$low < $x + $site_width && $high > $x} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set fill [odb::dbInst_create $block $fill_master FILLER_npc_$guards]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    dict lappend taken $y [list $x [expr {$x + $site_width}]]
+    incr guards
+  }
+}
+puts "finish: $guards fill cells beside padded cells"
+
 # Fill the rows: decap where three sites or more are free, plain fill in the rest
 filler_placement -prefix FILLER_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -456,6 +456,7 @@ report_tns -digits 3 > $reports/tns_unrepaired.rpt
 
 # Setup repair by sizing and buffering only, so that the logic keeps its form
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+puts "place: [buffer_bare_ports $buffer_cell] ports buffered again after the repair"
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]} {
   stop_flow "check_placement: $message"

@@ -50,6 +50,7 @@ without_straps {
 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+puts "route: [buffer_bare_ports $buffer_cell] ports buffered again after the repair"
 puts "route: [pull_in_launches $route_setup_margin $sizing_path_count 3 -global_routing] registers pulled in"
 puts "route: [size_worst_paths $route_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
 

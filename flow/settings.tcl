@@ -521,6 +521,56 @@ proc push_out_captures {target buffer} {
   return $pushed
 }
 
+# Put a buffer back at each port that the timing repair left meeting logic directly
+# Setup repair removes buffers on critical paths, port buffers among them (s_axis_tvalid in
+# run r10), and sign-off wants a buffer at every port that switches. Clock ports keep their
+# trees, and nets under the tree builder are left alone.
+proc buffer_bare_ports {buffer} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $sources} continue
+    set bare 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      set buffered [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_\d+$} [$master getName]]
+      if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && !$buffered} {
+        set bare 1
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffered} {
+        set bare 1
+      }
+    }
+    if {!$bare || $clocked} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {$sta_net eq ""} {
+      set sta_net [get_nets -quiet [$net getName]]
+    }
+    if {[catch {insert_buffer -net $sta_net -buffer_cell $buffer -location [list $x $y] -buffer_name port_buffer -net_name port_net} message]} {
+      puts "ports: [$bterm getName] not buffered: $message"
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Register of the design by the name that the timing reports give
 proc register_inst {name} {
   set block [ord::get_db_block]
