@@ -101,9 +101,13 @@ proc mend_round {round} {
     puts "eco: round $round, [split_slow_nets sky130_fd_sc_hd__buf_8] detoured nets split by a buffer"
   }
   puts "eco: round $round, [split_slow_clock_nets sky130_fd_sc_hd__clkbuf_8 $clock_slew_limit] clock nets split by a buffer"
-  if {$round == 1 && [worst_slack max slow] < $eco_setup_margin} {
-    puts "eco: [push_out_captures $eco_setup_margin sky130_fd_sc_hd__clkbuf] registers clocked later"
-    puts "eco: [size_worst_paths $eco_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
+  # Later rounds clock the registers that the new routes left under the target later too, or
+  # once more behind a second buffer
+  if {[worst_slack max slow] < $eco_setup_margin} {
+    puts "eco: round $round, [push_out_captures $eco_setup_margin sky130_fd_sc_hd__clkbuf] registers clocked later"
+    if {$round == 1} {
+      puts "eco: [size_worst_paths $eco_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"
+    }
   }
   # Hold keeps a little margin after the later clocks of the first round, which take some of it
   set hold_margin [expr {$round == 1 ? 0.05 : 0.0}]
@@ -154,11 +158,12 @@ proc mend_round {round} {
   return $markers
 }
 
-# Mend, and mend again the slews that the new routes still break
-# A split net can be detoured again, which shows only once it is routed and extracted. Each
-# round is kept only if it leaves no router marker, hold no worse, fewer pins over a limit and
-# setup no more than 0.05 ns worse (0.02 ns after the first round, which also mends setup).
-# Otherwise the last kept round, or the routed design, passes through.
+# Mend, and mend again what the new routes still break
+# A split net can be detoured again, and rerouted paths can lose setup, which shows only once
+# they are routed and extracted. A round is kept only if it leaves no router marker, hold no
+# worse, no more pins over a limit and setup no more than 0.05 ns worse (0.02 ns after the
+# first round), and a later round only if it also mends some pin or gains setup. Otherwise
+# the last kept round, or the routed design, passes through.
 file copy -force $build/6_route.odb $build/6_eco.odb
 file copy -force $build/6_route.def $build/6_eco.def
 set kept [list $setup $hold [expr {$slews + $clock_pins}]]
@@ -174,7 +179,8 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: after round $round, setup $setup_now ns, hold $hold_now ns, $over_now pins over a slew limit"
   lassign $kept setup_kept hold_kept over_kept
   set allowance [expr {$round == 1 ? 0.05 : 0.02}]
-  if {$markers > 0 || $hold_now < min($hold_kept, 0) || $setup_now < min($setup_kept, 0) - $allowance || ($over_now > $over_kept) || ($round > 1 && $over_now == $over_kept)} {
+  set gained [expr {$round == 1 || $over_now < $over_kept || $setup_now > $setup_kept + 0.005}]
+  if {$markers > 0 || $hold_now < min($hold_kept, 0) || $setup_now < min($setup_kept, 0) - $allowance || $over_now > $over_kept || !$gained} {
     puts "eco: round $round made matters worse, so the last kept design passes through"
     break
   }
@@ -183,7 +189,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set kept [list $setup_now $hold_now $over_now]
   report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_after.rpt
   report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_after.rpt
-  if {$over_now == 0} {
+  if {$over_now == 0 && $setup_now >= $eco_setup_margin} {
     break
   }
 }

@@ -328,8 +328,10 @@ proc group_distance {group x y} {
 # Split each signal net that stays over the slew limit after its driver has reached full size
 # The router detours some nets in the crowded branch-metric rows several times over their span,
 # and no driver meets the limit through such a wire. Where the loads lie in two groups more
-# than 50 um apart, as when a scan input lies across the rows from the rest, a buffer halfway
-# to the farther group takes it alone. Otherwise a buffer halfway to the loads takes them all.
+# than 50 um apart, as when a scan input lies across the rows from the rest, buffers towards
+# the farther group take it alone. Otherwise buffers towards the loads take them all. A net
+# gets one buffer for each 700 um of its routed wire beyond the first, up to four, since the
+# router can detour a split net again.
 proc split_slow_nets {buffer} {
   with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
   set nets [dict create]
@@ -395,12 +397,21 @@ proc split_slow_nets {buffer} {
       set second [lrange $sorted $cut end]
       set group [expr {[group_distance $first $driver_x $driver_y] > [group_distance $second $driver_x $driver_y] ? $first : $second}]
     }
+    # One buffer for each 700 um of routed wire, spread evenly towards the group
     set gxs [lmap load $group {lindex $load 2}]
     set gys [lmap load $group {lindex $load 3}]
-    set x [expr {($driver_x + [tcl::mathop::+ {*}$gxs] / double([llength $gxs])) / 2.0 / 1000.0}]
-    set y [expr {($driver_y + [tcl::mathop::+ {*}$gys] / double([llength $gys])) / 2.0 / 1000.0}]
+    set group_x [expr {[tcl::mathop::+ {*}$gxs] / double([llength $gxs])}]
+    set group_y [expr {[tcl::mathop::+ {*}$gys] / double([llength $gys])}]
+    set wire [$db_net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set count [expr {max(1, min(4, int(ceil($length / 700000.0)) - 1))}]
+    set places {}
+    for {set i 1} {$i <= $count} {incr i} {
+      set fraction [expr {double($i) / ($count + 1)}]
+      lappend places [list [expr {($driver_x + $fraction * ($group_x - $driver_x)) / 1000.0}] [expr {($driver_y + $fraction * ($group_y - $driver_y)) / 1000.0}]]
+    }
     if {[llength $group] == [llength $loads]} {
-      set failed [catch {insert_buffer -buffer_cell $buffer -net $net -location [list $x $y] -buffer_name split_buffer -net_name split_net}]
+      set failed [catch {insert_buffer -buffer_cell $buffer -net $net -location [lindex $places 0] -buffer_name split_buffer -net_name split_net} first]
     } else {
       set pins {}
       foreach load $group {
@@ -411,7 +422,16 @@ proc split_slow_nets {buffer} {
           }
         }
       }
-      set failed [catch {insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name split_buffer -net_name split_net}]
+      set failed [catch {insert_buffer -buffer_cell $buffer -load_pins $pins -location [lindex $places 0] -buffer_name split_buffer -net_name split_net} first]
+    }
+
+    # Further buffers in a chain, each after the last
+    foreach place [lrange $places 1 end] {
+      if {$failed} break
+      set last [$block findInst [get_full_name $first]]
+      if {$last eq "NULL"} break
+      set out [[$last findITerm X] getNet]
+      set failed [catch {insert_buffer -buffer_cell $buffer -net [get_nets [$out getName]] -location $place -buffer_name split_buffer -net_name split_net} first]
     }
     if {$failed} {
       puts "split: $name not split"
@@ -523,8 +543,8 @@ proc push_out_captures {target buffer} {
 
 # Put a buffer back at each port that the timing repair left meeting logic directly
 # Setup repair removes buffers on critical paths, port buffers among them (s_axis_tvalid in
-# run r10), and sign-off wants a buffer at every port that switches. Clock ports keep their
-# trees, and nets under the tree builder are left alone.
+# run r10), and sign-off wants a buffer at every port that switches. Buffers, inverters and
+# the delay cells of hold repair count as buffers. Clock ports keep their trees.
 proc buffer_bare_ports {buffer} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -546,7 +566,7 @@ proc buffer_bare_ports {buffer} {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set clocked 1
       }
-      set buffered [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_\d+$} [$master getName]]
+      set buffered [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [$master getName]]
       if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && !$buffered} {
         set bare 1
       }
