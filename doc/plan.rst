@@ -422,7 +422,8 @@ upper row's top edge lies 0.8 um above a multiple of 6.9 um below the 20 um nort
 and the lower row at least 60 um below it. The logic band south of the macros is about
 600 um tall.
 
-The RTL is frozen at commit 477e78b, and with it the outline:
+The outline was frozen with the RTL at commit 477e78b. The RTL changed once more, for the
+reset crossings and the timing NCO's adders, inside the same outline:
 
 =======  ============  ============  ============
 Outline  Width (um)    Height (um)   Area (mm2)

@@ -7,7 +7,9 @@ uncertainty). Area is the standard-cell area in um2, without the six SRAMs
 (1,357,050 um2). A record of each run stands beside this table.
 
 The RTL was frozen after run r05, at commit 477e78b, with a core of 1988.12 x 1528.64 um
-and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
+and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1). The outline has
+not moved since. The RTL changed again before run r08, for the reset crossings and the
+timing NCO's adders (design review R12, run r07).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +115,55 @@ and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
      - 0 router, DRC not run
      - 932,476
 
+   * - `r08`_ timing closure trials (best: b6 with the ECO)
+     - 87aeedf + flow trials
+     - GDS, sign-off subsets
+     - -0.036 (sign-off, before the capture ECO)
+     - not recorded
+     - +0.032 (flow)
+     - --
+     - 0 router
+     - --
+   * - `r09`_ second whole sign-off
+     - f42725e
+     - GDS, whole sign-off
+     - +0.123 (sign-off)
+     - 0.000
+     - +0.038 fast, +0.361 slow
+     - --
+     - 0 router, 30 DRC (npc.2)
+     - 950,540
+
+   * - `r10`_ third whole sign-off
+     - 5b1cd66
+     - GDS, whole sign-off
+     - +0.176 (sign-off)
+     - 0.000
+     - +0.087 fast
+     - --
+     - 0 router, 13 DRC (npc.2)
+     - 958,360
+
+   * - `r11`_ port buffers again (stopped after the ECO)
+     - c7539d9
+     - GDS, no sign-off
+     - -0.166 (flow)
+     - not recorded
+     - +0.102 (flow)
+     - --
+     - 0 router
+     - --
+
+   * - `r12`_ whole sign-off passes
+     - 9d3e508
+     - GDS, whole sign-off
+     - +0.098 (sign-off)
+     - 0.000
+     - +0.095 fast, +0.365 slow
+     - --
+     - 0 router, 0 DRC
+     - 953,646
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -120,3 +171,8 @@ and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1).
 .. _r05: r05_first_signoff.rst
 .. _r06: r06_per_branch_correlators.rst
 .. _r07: r07_flow_fix_trial.rst
+.. _r08: r08_timing_closure_trials.rst
+.. _r09: r09_second_signoff.rst
+.. _r10: r10_third_signoff.rst
+.. _r11: r11_port_buffer_trial.rst
+.. _r12: r12_signoff_pass.rst
