@@ -50,21 +50,13 @@ final: cells $(LAYOUT)/final.gds
 	python3 scripts/audit_cells.py $(LAYOUT)/final.def --approved $(CELLS)/approved.txt
 	python3 scripts/hold_share.py $(LAYOUT)/final.def
 
-# Hand-off views: one session a corner for the Liberty models, then the GDS, netlist,
-# parasitics and constraints beside them
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
+# Hand-off views: the timing model of each corner in a session of its own, then the abstract
+# and the netlist with supplies
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl $(SDC_FUNC)
+	mkdir -p $(VIEWS)/work
+	$(call logged,$(VIEWS_ENV) VIEW=$* VIEW_SPEF=$< $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/work/$*.log,^views)
 
-.PHONY: views
-views: $(VIEWS)/toadflax_demod.gds
-
-$(VIEWS)/toadflax_demod_%.lib: $(LAYOUT)/7_final.odb flow/views.tcl
-	mkdir -p $(VIEWS)
-	$(call logged,$(BACKEND_ENV) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/views_$*.log,^views)
-
-$(VIEWS)/toadflax_demod.gds: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/toadflax_demod_$(corner).lib) $(LAYOUT)/final.gds
-	cp $(LAYOUT)/final.gds $@
-	cp $(LAYOUT)/final.v $(VIEWS)/toadflax_demod.v
-	cp $(SDC_FUNC) $(VIEWS)/toadflax_demod_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS)/toadflax_demod_shift.sdc
-	test -s $(VIEWS)/toadflax_demod.lef
+# Abstract and the netlist with supplies, then the abstract opened on met5 between the straps
+$(VIEWS)/work/$(TOP).lef $(VIEWS)/$(TOP)_pg.v &: $(LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS)/work
+	$(call logged,$(VIEWS_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/work/abstract.log,^views)
