@@ -59,9 +59,93 @@ scan: $(LAYOUT)/3_scan.odb
 place: $(LAYOUT)/4_place.def
 timing-place: $(LAYOUT)/reports/wns.rpt
 
+# Hand-off views, built from the final database and the last sign-off run
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_JOBS ?= 4
+VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS)
+SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW_REPORTS := $(VIEWS)/reports/summary.json $(VIEWS)/reports/cells_final_v.txt $(VIEWS)/reports/cells_final_def.txt
+CHECK_VIEWS = python3 scripts/check_views.py --cells $(CELLS) --jobs $(VIEW_JOBS)
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
+
+# Hand-off views, read back as the chip will read them
+.PHONY: views check-views check-views-fails
+
+views: $(VIEWS)/reports/read_back.txt
+
+# Sign-off's parasitics, on which each corner's timing model is written
+$(VIEWS)/$(TOP)_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/work/$(TOP).lef $(LAYOUT)/final.def scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $< $(LAYOUT)/final.def -o $@
+
+# Layout, netlist and constraints as they are
+$(VIEWS)/$(TOP).gds: $(LAYOUT)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(LAYOUT)/final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/toadflax_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Sign-off reports and the cell audits beside the views
+$(VIEWS)/reports/summary.json: scripts/view_reports.py $(SIGNOFF_RUN)/report.json
+	python3 scripts/view_reports.py --signoff $(SIGNOFF_RUN) --out $(VIEWS)/reports
+
+$(VIEWS)/reports/cells_final_v.txt: $(LAYOUT)/final.v $(CELLS)/approved.txt scripts/audit_cells.py
+	mkdir -p $(VIEWS)/reports
+	python3 scripts/audit_cells.py $< --approved $(CELLS)/approved.txt --summary $@
+
+$(VIEWS)/reports/cells_final_def.txt: $(LAYOUT)/final.def $(CELLS)/approved.txt scripts/audit_cells.py
+	mkdir -p $(VIEWS)/reports
+	python3 scripts/audit_cells.py $< --approved $(CELLS)/approved.txt --summary $@
+
+# Read-back of every view
+$(VIEWS)/reports/read_back.txt: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py scripts/read_back.tcl $(SRAM_LIBS)
+	$(CHECK_VIEWS) --views $(VIEWS)
+
+check-views: $(SRAM_LIBS)
+	$(CHECK_VIEWS) --views $(VIEWS)
+
+# The read-back must reject an abstract without a pin and a timing model of another corner
+VIEW_FAULTS := $(BUILD)/view-faults
+
+check-views-fails: $(SRAM_LIBS)
+	rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)/pin $(VIEW_FAULTS)/corner
+	for folder in pin corner; do \
+	  ln -s $(abspath $(VIEWS))/$(TOP)* $(VIEW_FAULTS)/$$folder/ && mkdir $(VIEW_FAULTS)/$$folder/reports && \
+	  ln -s $(abspath $(VIEWS))/reports/summary.json $(VIEW_FAULTS)/$$folder/reports/; done
+	rm $(VIEW_FAULTS)/pin/$(TOP).lef
+	sed -e '/^  PIN bit_valid$$/,/^  END bit_valid$$/d' $(VIEWS)/$(TOP).lef > $(VIEW_FAULTS)/pin/$(TOP).lef
+	rm $(VIEW_FAULTS)/corner/$(TOP)_ss_100C_1v60.lib
+	cp $(VIEWS)/$(TOP)_tt_025C_1v80.lib $(VIEW_FAULTS)/corner/$(TOP)_ss_100C_1v60.lib
+	$(call expect_view_fault,pin,bit_valid)
+	$(call expect_view_fault,corner,ss_100C_1v60 Liberty is at 1.8 V)
+	@echo "check-views-fails: PASS, the read-back rejected both faulty views"
+
+# Run the read-back on a faulty copy, which must fail with a given message: folder, message
+define expect_view_fault
+	@if $(CHECK_VIEWS) --views $(VIEW_FAULTS)/$(1) > $(VIEW_FAULTS)/$(1).out 2>&1; then \
+	  echo "check-views-fails: FAIL, the read-back passed the $(1) fault"; exit 1; \
+	elif ! grep -q "FAIL.*$(2)" $(VIEW_FAULTS)/$(1).out; then \
+	  tail -5 $(VIEW_FAULTS)/$(1).out; echo "check-views-fails: FAIL, the $(1) fault failed for another reason"; exit 1; \
+	else \
+	  grep -m 2 "FAIL.*$(2)" $(VIEW_FAULTS)/$(1).out; \
+	fi
+endef
 
 # Picture of the placed design
 picture: $(LAYOUT)/place.png

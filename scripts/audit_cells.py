@@ -17,7 +17,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "l
 # Kinds for the summary, by name without the library prefix
 KINDS = [
     ("tap", r"tap\w*"), ("fill", r"fill_\d+"), ("decap", r"decap_\d+"), ("tie", r"conb_\d+"),
-    ("clock", r"(clkbuf|clkinv|clkinvlp|dlclkp|sdlclkp)_\d+"), ("hold", r"dlygate\w+"),
+    ("clock", r"(clkbuf|clkinv|clkinvlp|dlclkp|sdlclkp)_\d+"), ("hold/delay", r"(dlygate|dlymetal|clkdlybuf)\w+"),
+    ("antenna", r"diode_\d+"),
     ("scan flop", r"s(e)?df\w+"), ("flop", r"(df|edf)\w+"), ("buffer", r"(buf|bufbuf|inv)_\d+"),
 ]
 
@@ -56,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fail on any instance outside the approved cells and SRAM macros")
     parser.add_argument("design", help="gate-level Verilog or DEF")
     parser.add_argument("--approved", default="build/cells/approved.txt")
+    parser.add_argument("--summary", help="also write the counts by kind and by cell to this file")
     args = parser.parse_args()
 
     approved_path, design = Path(args.approved), Path(args.design)
@@ -88,11 +90,23 @@ def main():
     macros = kinds.get("SRAM", 0)
     if macros != 6:
         print(f"audit_cells: note, {macros} SRAM macros where the design has 6")
+    outside = sum(map(len, outsiders.values()))
+
+    # Write the counts by kind, then by cell
+    if args.summary:
+        cells = collections.Counter(master for _, master in instances)
+        lines = [f"Cell audit of {design}", "", f"{len(instances)} instances, {outside} outside the approved list",
+                 "", f"{'kind':12} {'instances':>9}"]
+        lines += [f"{kind:12} {count:9d}" for kind, count in sorted(kinds.items())]
+        lines += ["", f"{'cell':44} {'kind':12} {'instances':>9}"]
+        lines += [f"{master:44} {kind_of(master):12} {count:9d}" for master, count in sorted(cells.items())]
+        Path(args.summary).write_text("\n".join(lines) + "\n")
+        print(f"audit_cells: summary in {args.summary}")
 
     if outsiders:
         for master, names in sorted(outsiders.items()):
             print(f"audit_cells: not approved: {master} x{len(names)} (e.g. {names[0]})")
-        print(f"audit_cells: FAIL, {sum(map(len, outsiders.values()))} instances outside the approved list")
+        print(f"audit_cells: FAIL, {outside} instances outside the approved list")
         return 1
     print("audit_cells: PASS, every instance is an approved cell or an SRAM macro")
     return 0
