@@ -37,7 +37,7 @@ UNITS := u_input u_bmu u_acs_array u_regex u_traceback u_out_fifo u_loops u_regs
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH)/$(TOP).v
 
 .PHONY: all cells synth floorplan pdn scan place timing-place equivalence picture check-flow-fails \
-        check-model check-units check-units-fails signoff-function signoff-early ci-flow signoff \
+        check-model check-units check-units-fails check-bench signoff-function signoff-early ci-flow signoff \
         check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
 
 all: place
@@ -218,6 +218,10 @@ check-units-fails:
 	  echo "check-units-fails: PASS, the testbench caught the asynchronous clear"; \
 	fi
 
+# Top-level testbench runs, with the array bound check bound into the FIFOs
+check-bench:
+	tb/run_bench.sh
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function -D build=$(BUILD)
 
@@ -239,7 +243,7 @@ signoff: final
 	exit $$status
 
 # What CI runs
-ci: check-model check-units check-units-fails signoff-function ci-flow check-scan-shift check-reset-x
+ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x
 
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops

@@ -385,6 +385,29 @@ over one that an unfinished traceback still needs, that is when the symbols writ
 less 64 times the oldest unfinished block reach 248. A traceback starts only when the
 output buffer has eight free words.
 
+The sample FIFO in ``u_input`` and the prefetch buffer of the bit port in ``u_out_fifo``
+are register arrays read by index. Every read whose value is used stays inside its array:
+
+==================================  =======  =======  =========================================
+Read                                Entries  Indices  Why
+==================================  =======  =======  =========================================
+sample FIFO shift, entry i + p      10       0 to 9   only kept entries are used, and the FIFO
+into entry i                                          holds at most 10 samples
+sample FIFO, sample before the      10       0 to 2   entry p - 1, with p from 1 to 3
+head
+prefetch buffer head                3        0 to 2   the head wraps from 2 to 0 and moves only
+                                                      when a word is taken
+==================================  =======  =======  =========================================
+
+Here p is the number of samples that a symbol takes, 1 to 3 for any timing step. The
+FIFO never holds more than 10 samples, because ``s_axis_tready`` is registered and set
+only while the count after the cycle plus the sample accepted in it stays below 10. A slot
+runs only when 7 or more samples were present in cycle 3 of the slot before, and nothing
+is taken before cycle 2, so the sample before the head is always a filled entry. The
+testbench runs of ``tb/run_bench.sh`` bind a bound check into both buffers, which fails a
+run on any used read outside these ranges. It takes both depths from the RTL, so it still
+applies if you resize either buffer.
+
 Size and floorplan
 ------------------
 

@@ -5,3 +5,4 @@
 rtl/toadflax_pkg.sv
 rtl/toadflax_tables_pkg.sv
 tb/toadflax_tb.sv
+tb/array_bounds.sv

@@ -47,7 +47,7 @@ project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and unit tests, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks |
+| `make ci` | the test command: model and unit tests, the top-level testbench runs with the array bound check, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks |
 | `make` | synthesis and layout through placement |
 | `make final` | the whole layout to GDS, with the cell audit and the hold-buffer share |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
