@@ -532,12 +532,9 @@ module back_tb;
 
   // Crossing data must be stable for the bound on its path before the far side loads it
   realtime snapshot_change = 0.0;
-  realtime control_change = 0.0;
   int      snapshot_copies = 0;
-  int      control_loads = 0;
 
   logic [165:0] snapshot_seen;
-  logic [42:0]  control_seen;
   realtime      core_edge;
   realtime      apb_edge;
 
@@ -550,9 +547,19 @@ module back_tb;
     snapshot_seen = u_regs.u_status_crossing.snapshot;
   end
 
-  always @(negedge apb_clk) begin
-    if (u_regs.control_source != control_seen) control_change = apb_edge;
-    control_seen = u_regs.control_source;
+  // Mark each change of the control registers with the core edges seen so far
+  localparam int CONTROL_EARLIEST_EDGE = 3;
+
+  longint  control_source_cycle = 0;
+  realtime control_source_time = 0.0;
+  bit      control_source_reset = 1'b1;
+  int      control_loads = 0;
+  int      control_earliest = 1000;
+
+  always @(u_regs.control_source) begin
+    control_source_cycle = core_cycle;
+    control_source_time = $realtime;
+    control_source_reset = !u_regs.apb_domain_rst_n;
   end
 
   // A copy moves only on rising edges of the clock that reads it. A change is judged 1 ps later,
@@ -666,10 +673,28 @@ module back_tb;
     end
   end
 
+  // The toggle takes two core edges through its synchronizer and the copy loads on the next,
+  // so a new source value may reach the copy on the third core edge after it at the earliest.
+  // Values set by an APB reset are left to the reset checks, which allow a mix for a few cycles.
   always @(posedge clk) begin
-    if (u_regs.u_control_crossing.load && rst_n && apb_rst_n) begin
-      control_loads <= control_loads + 1;
-      if ($realtime - control_change < 20.0) fail("control copy loaded within 20 ns of a register write");
+    bit          loading;
+    logic [42:0] copy_before_edge;
+    int          edges;
+
+    loading = u_regs.u_control_crossing.load;
+    copy_before_edge = u_regs.control_target;
+    edges = int'(core_cycle - control_source_cycle) + 1;
+    #1ps;
+    if (!control_source_reset && (loading || u_regs.control_target != copy_before_edge)) begin
+      control_loads++;
+      if (edges < control_earliest) control_earliest = edges;
+      if (edges < CONTROL_EARLIEST_EDGE) begin
+        fail($sformatf("control copy loaded on core edge %0d after its source changed at %0.3f ns, edge %0d at the earliest",
+                       edges, control_source_time, CONTROL_EARLIEST_EDGE));
+      end
+      if (u_regs.control_target != u_regs.control_source) begin
+        fail($sformatf("control copy took %011h while its source held %011h", u_regs.control_target, u_regs.control_source));
+      end
     end
   end
 
@@ -1193,7 +1218,9 @@ module back_tb;
     $display("all %0d words match after the reset pulses, %0d status reads", words_received, status_reads);
 
     if (snapshot_copies < 1000 || control_loads < 20) fail("too few crossing transfers checked");
-    $display("%0d status copies and %0d control loads met their stability bound", snapshot_copies, control_loads);
+    $display("%0d status copies met their 40 ns bound", snapshot_copies);
+    $display("%0d control loads came on core edge %0d or later after their source changed, edge %0d at the earliest",
+             control_loads, CONTROL_EARLIEST_EDGE, control_earliest);
     $display("PASS back end: %0d symbols, %0d words, %0d status reads", trace_symbols, expected_words, status_reads);
     $finish;
   end
