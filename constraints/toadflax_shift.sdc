@@ -18,9 +18,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Design limits
-# The SRAM address and mask pins ask for 0.04 ns, which no approved driver meets. The flow reads their
-# Liberty without that limit, and this design-wide limit holds those pins instead. set_max_transition
-# takes no pins, so the limit binds every net, which the repairs meet once they see every net's wires.
+# The SRAM address and mask pins ask for 0.04 ns, which no approved driver meets. The flow's run-time
+# SRAM views hold them to 0.2 ns instead, and this design-wide limit binds every other net.
 set_max_transition 0.75 [current_design]
 
 # Derates

@@ -380,6 +380,13 @@ Memory                            Accesses
                                   for the bit port in the remaining cycles
 ================================  ===============================================
 
+The macros have typical-corner timing views only, and their tables end at an input
+transition of 0.04 ns. Every figure on a path through an SRAM (setup, hold and access time
+at the slow and fast corners, and at any edge slower than 0.04 ns) is therefore an estimate,
+read by extrapolation from the typical view with a 10% derate on each side. The layout holds
+the address and mask inputs to a transition of 0.2 ns and the other inputs to the design's
+0.75 ns, and the integration notes give the worst transition at each pin group. The SRAMs' power, and the IR drop that rests on it, are estimates for the same reason.
+
 The pipeline stalls at a slot boundary when the next slot would write a decision word
 over one that an unfinished traceback still needs, that is when the symbols written
 less 64 times the oldest unfinished block reach 248. A traceback starts only when the

@@ -26,11 +26,13 @@ set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 # cells, since the routes of longer ones came out over the slew limit on the gated branches.
 # The tree may spend up to 0.3 ns of skew on the data paths. With the skew held to 0.15 ns,
 # the branch-metric and ACS paths missed by 0.37 ns after routing (run r08, trial b2), and
-# with the skew freed by 0.30 ns.
+# with the skew freed by 0.30 ns. Clock gates may be copied, each copy beside a group of its
+# registers: from the placement of run r12 that took 0.42 ns off the tree's latency and lost
+# 0.14 ns less on the global routes (run r14, trial D).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -max_skew 0.45 -useful_skew 0.3 -max_slew 0.16 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
-  -distance_between_buffers 300
+  -distance_between_buffers 300 -clone_clock_gates
 
 # Count the port budgets from the built tree
 set ::clock_tree_built 1

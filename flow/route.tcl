@@ -78,6 +78,33 @@ report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/route_se
 with_output_to_variable slack {report_wns -digits 3; report_tns -digits 3; report_wns -min -digits 3}
 puts "route: repaired on global routes, [join [split [string trim $slack] \n] {, }]"
 
+# Put a diode beside the SRAM pins of each net that drives them
+# The SRAM pins are small met4 shapes, and the layout tool's antenna check passed a data net into
+# one of them that sign-off's check failed (met4 side-area ratio 1202 against 400, trial w1 of run
+# r14). With a diode on the net the limit is over 2,600 in either check.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set protected [dict create]
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    if {[dict exists $protected [$net getName]]} continue
+    if {[lsearch -glob [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}] $tie_cell] >= 0} continue
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master sram_diode_[dict size $protected]]
+    $diode setLocation [expr {int($x)}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    dict set protected [$net getName] 1
+  }
+}
+detailed_placement
+global_route -end_incremental
+puts "route: [dict size $protected] SRAM input nets given a diode"
+
 # Repair antennas on the global routes, with margin for the detailed route
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose -report_file_name $reports/route_placement.rpt

@@ -13,7 +13,8 @@ def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
 
 # Memories, as the layout reads them: run-time copies of the kit's views made by
-# scripts/sram_views.py, without the 0.04 ns pin transition limit
+# scripts/sram_views.py, with a 0.2 ns transition limit on the address and mask pins in
+# place of the 0.04 ns that no approved driver meets
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/cells/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -28,10 +29,6 @@ lib = { typical = "$build/cells/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_2
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "$build/cells/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 lib = { typical = "$build/cells/sram/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
-
-[[timing.macro_pin]]
-name = ["u_*_mem_*.u_macro/addr0*", "u_*_mem_*.u_macro/wmask0*", "u_*_mem_*.u_macro/addr1*"]
-reason = "the SRAM views ask for a 0.04 ns transition, which no approved driver meets"
 
 # Modes
 [[mode]]
