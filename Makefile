@@ -68,7 +68,8 @@ SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
-VIEW_REPORTS := $(VIEWS)/reports/summary.json $(VIEWS)/reports/cells_final_v.txt $(VIEWS)/reports/cells_final_def.txt
+VIEW_REPORTS := $(VIEWS)/reports/summary.json $(VIEWS)/reports/cells_final_v.txt $(VIEWS)/reports/cells_final_def.txt \
+  $(VIEWS)/reports/sram_pins.txt $(VIEWS)/reports/timing_digest.txt
 CHECK_VIEWS = python3 scripts/check_views.py --cells $(CELLS) --jobs $(VIEW_JOBS)
 
 include tools/tools.mk
@@ -112,6 +113,18 @@ $(VIEWS)/reports/cells_final_v.txt: $(LAYOUT)/final.v $(CELLS)/approved.txt scri
 $(VIEWS)/reports/cells_final_def.txt: $(LAYOUT)/final.def $(CELLS)/approved.txt scripts/audit_cells.py
 	mkdir -p $(VIEWS)/reports
 	python3 scripts/audit_cells.py $< --approved $(CELLS)/approved.txt --summary $@
+
+# Worst transition at each SRAM pin group at the slow corner, and sign-off's worst paths and clock arrivals
+$(VIEWS)/reports/sram_pins.txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ss_100C_1v60.spef $(SDC_FUNC) scripts/sram_pins.tcl $(SRAM_LIBS)
+	mkdir -p $(VIEWS)/reports $(VIEWS)/work
+	CORNER=ss_100C_1v60 SRAM_LIBS="$(SRAM_LIBS)" NETLIST=$(VIEWS)/$(TOP).v BLOCK=$(TOP) SPEF=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
+	  BLOCK_SDC=$(SDC_FUNC) OUT=$@ sta -no_init -no_splash -exit scripts/sram_pins.tcl > $(VIEWS)/work/sram_pins.log 2>&1 \
+	  || { tail -5 $(VIEWS)/work/sram_pins.log; exit 1; }
+	grep "^sram_pins" $(VIEWS)/work/sram_pins.log
+
+$(VIEWS)/reports/timing_digest.txt: scripts/timing_digest.py $(SIGNOFF_RUN)/report.json
+	mkdir -p $(VIEWS)/reports
+	python3 scripts/timing_digest.py $(SIGNOFF_RUN) --out $@
 
 # Read-back of every view
 $(VIEWS)/reports/read_back.txt: $(VIEW_FILES) $(VIEW_REPORTS) scripts/check_views.py scripts/read_back.tcl $(SRAM_LIBS)
