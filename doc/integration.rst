@@ -121,38 +121,116 @@ none outside the list.
 Placement and pins
 ------------------
 
-The block is a rectangle of aspect 1.3:1, wider than tall. The sample port
-(``s_axis_*``) is on the west edge, the bit port (``bit_*``) on the east edge, and
-the APB port, interrupt, clocks, resets and scan ports on the south edge. Signals use
-met1 to met4 only. You can route over the block on met5 only where the block's own
-met5 supply straps leave room.
+The block is a rectangle of 2008.36 x 1550.40 um (aspect 1.3:1), wider than tall, drawn in
+orientation R0 with its origin at the lower-left corner. The core is inset by about 10 um
+on every side, and the six SRAMs stand in two rows of three along the north part of the
+core. Signals use met1 to met4 only, and the LEF blocks those layers over the whole block.
+You can route over the block on met5 between the block's own met5 supply straps.
+
+The sample port is on the west edge, the bit port on the east edge, and the APB port,
+interrupt, clocks, resets and scan ports on the south edge. Each pin is a met2 shape of
+0.14 x 0.49 um on the south edge, or a met3 shape of 0.80 x 0.30 um on the west and east
+edges, placed at the die's edge. The table gives the span of each port along
+its edge, from the die's lower-left corner, as ``scripts/pin_table.py`` reads it from the
+final DEF of run r15.
+
+=================  ====  =========  =====  =====  ==================
+Port               Bits  Direction  Side   Layer  Position (um)
+=================  ====  =========  =====  =====  ==================
+``s_axis_tdata``   32    input      west   met3   20.74 to 608.26
+``s_axis_tready``  1     output     west   met3   151.30
+``s_axis_tvalid``  1     input      west   met3   153.34
+``apb_pwdata``     32    input      south  met2   20.47 to 353.97
+``rst_n``          1     input      south  met2   213.67
+``test_mode``      1     input      south  met2   215.97
+``apb_clk``        1     input      south  met2   218.27
+``apb_prdata``     32    output     south  met2   222.87 to 390.77
+``apb_pready``     1     output     south  met2   232.07
+``apb_rst_n``      1     input      south  met2   234.37
+``apb_penable``    1     input      south  met2   252.77
+``apb_psel``       1     input      south  met2   259.67
+``apb_pslverr``    1     output     south  met2   261.97
+``apb_pwrite``     1     input      south  met2   264.27
+``irq``            1     output     south  met2   266.57
+``apb_paddr``      12    input      south  met2   273.47 to 310.27
+``scan_out``       9     output     south  met2   554.07 to 1384.37
+``clk``            1     input      south  met2   1023.27
+``scan_en``        1     input      south  met2   1131.37
+``scan_in``        9     input      south  met2   1952.47 to 1970.87
+``bit_valid``      1     output     east   met3   516.46
+``bit_ready``      1     input      east   met3   518.50
+``bit_data``       16    output     east   met3   520.54 to 551.14
+=================  ====  =========  =====  =====  ==================
 
 Power
 -----
 
-The supply pins are the block's horizontal met5 straps, ``VPWR`` and ``VGND``, at a
-pitch of at most 190 um. Connect them to your met5 or higher grid along their length.
-The static drop budget of the requirements is 3% for each rail, and the block and the
-chip grid share it because their drops add. The block's own figure is reported by
-sign-off with the straps fed along their full length, so leave at least the remainder
-to the chip grid above it.
+The supply pins are the block's met5 straps, 3.2 um wide and 180 um apart, running east to
+west across the core: 12 shapes of ``VPWR`` and 9 of ``VGND``, the shorter ones between the
+SRAMs. The block has no metal above them, so your met5 grid must reach every strap, for
+example with straps of its own over the block's or joined to their west and east ends. Each
+SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
+
+The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
+of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
+the following in run r15, so the chip grid may drop 2.8% at the straps:
+
+======  ===========  =======
+Rail    Worst drop   Share
+======  ===========  =======
+VPWR    2.73 mV      0.15%
+VGND    2.97 mV      0.17%
+======  ===========  =======
+
+These drops and the block's 129 mW at the typical corner are estimates, because the SRAMs'
+power is taken as 6 mW each from their typical views.
 
 Clocks and resets
 -----------------
 
-``clk`` (78 MHz) and ``apb_clk`` (25 MHz) are asynchronous. Each has its own reset,
-``rst_n`` and ``apb_rst_n``, asserted asynchronously and released inside the block
-through two-flop synchronizers. You may reset either domain alone, with a pulse of any
-length, while the other domain runs. A core reset keeps the programmed control
-registers. An APB reset returns the core's copy of them to the defaults within four
-``clk`` cycles. Inside the block each reset reaches the other domain only as a
-synchronous clear, so the running domain never sees a register change between its
-clock edges. Avoid asserting ``apb_rst_n`` within three ``clk`` cycles of a control
-write, since the core's copy can then hold a mix of old and new bits until the
-defaults load.
+``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
+assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
+5% derate on cells and wires. The block's clock trees give these arrivals at the register
+clock pins in run r15 (ns, from the clock pin, derates included):
 
-Drive every input with the equivalent of sky130_fd_sc_hd__buf_2. Every output is
-timed into 10 fF.
+=========  ==============  =====  =====  =====  =====
+Clock      Corner          Min    Mean   Max    Skew
+=========  ==============  =====  =====  =====  =====
+core_clk   ss_100C_1v60    5.481  5.828  6.242  0.761
+core_clk   tt_025C_1v80    2.978  3.179  3.401  0.423
+core_clk   ff_n40C_1v95    1.918  2.044  2.194  0.276
+apb_clk    ss_100C_1v60    1.557  1.606  1.682  0.126
+apb_clk    tt_025C_1v80    0.841  0.867  0.914  0.072
+apb_clk    ff_n40C_1v95    0.553  0.572  0.602  0.049
+=========  ==============  =====  =====  =====  =====
+
+The core tree is deep because 97% of its 7,690 registers sit behind 69 clock gates, two of
+which clock 1,673 registers each, and every branch is balanced to the deepest. No wire
+between two tree cells is longer than 300 um, since longer wires were detoured by the router
+in the crowded branch-metric rows. Without that bound the tree was 1.4 ns earlier but the
+layout did not close (run r14). The skew above the tree's own 0.3 ns comes from capture
+registers that the layout's last step clocks later on purpose, and from the tree's useful
+skew. Balance your own clock tree to the mean arrival at the corner you close at, because
+the port budgets count from it.
+
+Each clock has its own reset, ``rst_n`` and ``apb_rst_n``, asserted asynchronously and
+released inside the block through two-flop synchronizers. You may reset either domain alone,
+with a pulse of any length, while the other domain runs:
+
+* While ``rst_n`` is low, ``s_axis_tready`` and ``bit_valid`` are low, and the APB port keeps
+  working. A read of a status register completes with ``apb_pslverr`` high until the core is
+  out of reset. The programmed control registers are kept.
+* While ``apb_rst_n`` is low, ``apb_pready`` is low, and the core keeps running. Its copy of
+  the control registers returns to the defaults within four ``clk`` cycles, so the decoder
+  goes on with the default settings.
+
+Inside the block each reset reaches the other domain only as a synchronous clear, so the
+running domain never sees a register change between its clock edges. Avoid asserting
+``apb_rst_n`` within three ``clk`` cycles of a control write, since the core's copy can then
+hold a mix of old and new bits until the defaults load.
+
+Drive every input with the equivalent of sky130_fd_sc_hd__buf_2. Every output is timed into
+10 fF.
 
 ============  ==========  ==============================================
 Port group    Clock       Budget outside the block (func)
@@ -163,22 +241,66 @@ Port group    Clock       Budget outside the block (func)
 ``irq``       apb_clk     40% of the period
 ============  ==========  ==============================================
 
-Budgets count from the mean clock arrival at the block's port registers, so match
-your clock tree's insertion delay at the block's clock pins to the latency in the
-Liberty views.
+Budgets count from the mean clock arrival at the block's port registers, so match your
+clock tree's insertion delay at the block's clock pins to the latency in the Liberty views.
+``rst_n`` and ``apb_rst_n`` are timed by a maximum delay alone, and ``scan_*`` and
+``test_mode`` only in mode ``shift``.
 
 Test
 ----
 
-Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
-25 MHz. There are nine scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
-are clocked by ``clk`` and chain 8 by ``apb_clk``, so no chain crosses a clock
-domain. ``test_mode`` bypasses the reset synchronizers, so the reset pins control
-every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in function.
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 25 MHz.
+There are nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock
+domain:
+
+======  ========  ========
+Chain   Clock     Flops
+======  ========  ========
+0 to 2  clk       961 each
+3       clk       962
+4 to 6  clk       961 each
+7       clk       962
+8       apb_clk   266
+======  ========  ========
+
+``scan_en`` turns every clock gate on, and ``test_mode`` bypasses the reset
+synchronizers, so the reset pins control every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in
+function.
 
 Memories
 --------
 
-The six SRAM macros have typical-corner timing views only. Sign-off derates them by
-10%, and figures that rest on them are estimates until the memories are
-characterized at the slow and fast corners.
+The six SRAM macros have typical-corner timing views only, and their tables end at an
+input transition of 0.04 ns. Every setup, hold and access figure through an SRAM, at the
+slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
+and is an estimate until the memories are characterized. The layout holds the address and
+mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
+transitions at the slow corner in run r15, over the six macros (``reports/sram_pins.txt``
+in the views gives each macro):
+
+==========================  ========  ===========
+Pins                        Limit     Worst
+==========================  ========  ===========
+``addr0``                   0.2 ns    0.169 ns
+``wmask0``                  0.2 ns    0.002 ns
+``din0``                    0.75 ns   0.582 ns
+``csb0``                    0.75 ns   0.353 ns
+``web0``                    0.75 ns   0.353 ns
+``clk0``                    0.75 ns   0.104 ns
+==========================  ========  ===========
+
+What is not signed off
+----------------------
+
+* The synthesized cell count, 83,782 against the specification's ceiling of 76,000, is
+  missed and stands open. Sign-off's size check passes at 1.5 times the ceiling.
+* SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
+* DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
+* The timing models are written in mode ``func`` only, and leave out exceptions with
+  ``-through`` or ``-to``. The read-back finds them up to 0.23 ns more pessimistic than
+  flat timing at ss, since the chip's 5% derate gets no common-path credit there.
+* The mode SDCs set the port budgets through a helper of the sign-off command.
+  ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer
+  read them, with reference clock pins in place of the helper.
+* Three mutants in the clock-domain crossings survive the testbench (see the testbench's
+  known gaps).

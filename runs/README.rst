@@ -164,6 +164,36 @@ timing NCO's adders (design review R12, run r07).
      - 0 router, 0 DRC
      - 953,646
 
+   * - `r13`_ sign-off from an empty build
+     - 55f077a
+     - GDS, whole sign-off
+     - +0.098 (sign-off)
+     - 0.000
+     - +0.095 fast, +0.365 slow
+     - --
+     - 0 router, 0 DRC
+     - 953,646
+
+   * - `r14`_ clock-tree and SRAM-pin trials (taken: w2)
+     - 55f077a + flow trials
+     - GDS, sign-off of w1 and w2
+     - +0.085 (sign-off, w2)
+     - 0.000
+     - +0.100 fast
+     - --
+     - 0 router
+     - --
+
+   * - `r15`_ final sign-off from an empty build
+     - 25a7125
+     - GDS, whole sign-off
+     - +0.085 (sign-off)
+     - 0.000
+     - +0.100 fast, +0.399 slow
+     - --
+     - 0 router, 0 DRC
+     - 965,761
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -176,3 +206,6 @@ timing NCO's adders (design review R12, run r07).
 .. _r10: r10_third_signoff.rst
 .. _r11: r11_port_buffer_trial.rst
 .. _r12: r12_signoff_pass.rst
+.. _r13: r13_empty_build.rst
+.. _r14: r14_clock_tree_and_sram_pins.rst
+.. _r15: r15_final_signoff.rst

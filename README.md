@@ -10,47 +10,71 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r12).
+The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r15).
 
-The block is **signed off**: the whole sign-off of commit 9d3e508 (run r12) gave
-SIGNOFF PASS with 29 checks passed, and the project's own scan-shift, four-state reset,
-cell-audit and hold-share checks passed with it. One target of the specification that
-sign-off does not judge is missed: the synthesized cell count, 83,782 against a ceiling
-of 76,000, which stands in `signoff/pending`. The table gives each target of the
-requirements against what the runs measured; the [runs record](runs/README.rst) has the
-run behind each figure.
+The block is **signed off**: the whole sign-off of commit 25a7125 from an empty build
+folder (run r15) gave SIGNOFF PASS with 29 checks passed (the record check writes the figures in such a run), and the project's own
+scan-shift, four-state reset, cell-audit and hold-share checks passed with it. The table
+gives each target of the requirements against what that run measured; the
+[runs record](runs/README.rst) has the run behind each figure.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.098 ns slack | r12, sign-off |
-| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.365, +0.191, +0.095 ns | r12, sign-off |
-| Scan shift, both clocks at 25 MHz | 40 ns | +10.93 ns setup, hold as above | r12, sign-off |
-| Clock-pin slew at tt | 150 ps | 107 ps | r12, sign-off |
-| Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot | r12, bench `test=workload` |
-| Carrier loop latency | 56 cycles | 54 cycles | front-end unit testbench |
-| Cells (specification's ceiling) | 76,000 | 83,782 synthesized (missed; sign-off's size check passes at 1.5 times) | r12 |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006, 48.71% | r12 |
-| Outline | fixed at the first RTL freeze | die 2008.36 x 1550.40 um, core 1988.12 x 1528.64 um | r12 |
-| Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design | CI |
-| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes | r12, sign-off |
-| Static IR drop per rail, 6 mW per SRAM | 3% | 0.165% (estimate: typical SRAM views) | r12, sign-off |
-| Hold buffers | under 8% of cell area | 0.53% | r12 |
-| Cells outside the approved list | 0 | 0 in the synthesized, placed and routed netlists | r12 |
-| DRC and LVS | clean | clean | r12, sign-off |
+| Target | Limit | Measured (run r15 unless named) |
+|---|---|---|
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.085 ns slack |
+| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.399, +0.194, +0.100 ns |
+| Scan shift, both clocks at 25 MHz | 40 ns | +10.92 ns setup, hold as above |
+| Clock-pin slew at tt | 150 ps | 122 ps |
+| Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot (testbench run `test=workload`) |
+| Carrier loop latency | 56 cycles | 54 cycles (front-end unit testbench) |
+| Cells (specification's ceiling) | 76,000 | 83,782 synthesized: **missed**, see below |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006, 48.71% |
+| Outline | fixed at the first RTL freeze | die 2008.36 x 1550.40 um (3,113,761 um2 against the locked 3,113,800), core 1988.12 x 1528.64 um |
+| Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design in CI |
+| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes |
+| Static IR drop per rail, 6 mW per SRAM | 3% | 0.15% VPWR, 0.17% VGND (estimate: typical SRAM views) |
+| Hold buffers | under 8% of cell area | 0.54% |
+| Cells outside the approved list | 0 | 0 in the synthesized, placed and routed netlists |
+| DRC and LVS | clean | clean (SRAMs as black boxes) |
+
+The clock reaches the core registers 5.83 ns after the `clk` pin at ss (3.18 ns at tt,
+2.04 ns at ff), with 0.76 ns of skew. The [integration notes](doc/integration.rst) give
+the arrivals at each corner and what makes them up. Every figure on a path through an
+SRAM, and the power and IR drop, rest on the SRAMs' typical-only views and are estimates.
+
+### Size
+
+The plan counted 38,000 instances. The first synthesis (run r01) gave 82,671 cells, 49,765
+of them in the branch-metric unit, and the planned size was corrected to 83,000 from that
+report without cutting the function. The specification's ceiling, held in the locked
+limits, is 76,000 cells, twice the first plan. Synthesis now gives 83,782 cells, 48,956 of them in the branch-metric unit, 10% over
+the ceiling, so the target is missed and stands open in `signoff/pending` as
+`cell_ceiling`. Sign-off's size check passes at 1.5 times the ceiling. Synthesis settings
+that reach the ceiling (effort high: 75,252 cells) slow the paths and are not taken.
+
+### Open items
+
+- `cell_ceiling`: 83,782 synthesized cells against 76,000, as above.
+- Three mutants in the clock-domain crossings survive the testbench, because they only
+  reload stable values (see the testbench's known gaps).
+- Known limits of the design, given in the specification: a bit error rate of about
+  1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB, and no
+  explicit check on the spread of the path metrics over a long run.
+- The SRAM data, select and write-enable pins stay under the design's 0.75 ns transition
+  limit (0.58 ns worst at ss), since holding them to 0.2 ns did not close (run r14).
 
 ## Using the repository
 
-You need the installed sky130A PDK (`$PDK_ROOT`), OpenROAD, Verilator, KLayout,
-Python 3 with numpy, the team's synthesis, layout, simulation and equivalence tools
-(see [tools/README.rst](tools/README.rst)), and the `signoff` command, which is the
-project's sign-off.
+You need the installed sky130A PDK (`$PDK_ROOT`), OpenROAD and OpenSTA, Verilator,
+KLayout, Python 3 with numpy, the team's synthesis, layout, simulation and equivalence
+tools (see [tools/README.rst](tools/README.rst) for the tool behind each step), and the
+`signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model and unit tests, the top-level testbench runs with the array bound check, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks |
 | `make` | synthesis and layout through placement |
 | `make final` | the whole layout to GDS, with the cell audit and the hold-buffer share |
-| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
+| `make views` | after `make signoff`: the hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC) with sign-off's reports, each view read back |
 | `make signoff` | everything from the sources, then the whole sign-off and the project's own checks |
 | `tb/run_bench.sh` | the top-level testbench runs |
 
