@@ -30,6 +30,9 @@ SPEF                   ``toadflax_demod_<corner>.spef``          sign-off's para
                                                                  corner's own RC rules (max, nom, min)
 SDC                    ``toadflax_demod_func.sdc``,              constraints by mode
                        ``toadflax_demod_shift.sdc``
+SDC as timed           ``toadflax_demod_func_flat.sdc``          the function constraints as the timer
+                                                                 holds them, with the budgets on
+                                                                 reference clock pins
 Reports                ``reports/``                              sign-off figures, cell audits and the
                                                                  read-back's figures
 =====================  ========================================  ==========================================
@@ -41,7 +44,9 @@ leaves met5 open between the supply straps, which are the block's only met5 shap
 the netlist with supplies every standard cell has ``VPWR`` and ``VGND`` (and its wells),
 and each SRAM has ``vccd1`` on ``VPWR`` and ``vssd1`` on ``VGND``.
 
-``reports/summary.txt`` gathers what sign-off found: the worst setup and hold path for
+``reports/timing_digest.txt`` lists the ten worst setup and hold endpoints and the clock
+arrivals at each corner, and ``reports/sram_pins.txt`` the worst transition at each SRAM pin
+group at the slow corner. ``reports/summary.txt`` gathers what sign-off found: the worst setup and hold path for
 each mode and corner, the worst port slack against the budgets for each port group, the
 clock latency and skew at the port registers for each corner, and the static IR drop of
 each rail. The copied path reports are in ``reports/timing/<mode>/<corner>/`` and the
@@ -104,19 +109,19 @@ Kind        Instances  Cells
 ==========  =========  ==========================================================
 tap         20,396     ``tapvpwrvgnd_1``
 tie         190        ``conb_1``
-fill        20,951     ``fill_*``
-decap       47,227     ``decap_*``
-clock       5,105      clock buffers and inverters, clock gates
-hold/delay  161        ``dlygate4sd3_1``
-antenna     132        ``diode_2``
+fill        21,238     ``fill_*``
+decap       45,694     ``decap_*``
+clock       5,757      clock buffers and inverters, clock gates and their copies
+hold/delay  195        ``dlygate4sd3_1``
+antenna     337        ``diode_2``, 194 of them beside the SRAM inputs
 scan flop   7,956      ``sdf*``, ``sedf*``
-buffer      31,068     ``buf_*``, ``inv_*``
-logic       66,373     every other approved cell
+buffer      31,300     ``buf_*``, ``inv_*``
+logic       66,379     every other approved cell
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of the signed-off layout, which has 199,565 instances and
-none outside the list.
+The table gives the final DEF of run r15, which has 199,448 instances and none outside the
+list.
 
 Placement and pins
 ------------------

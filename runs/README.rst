@@ -194,6 +194,16 @@ timing NCO's adders (design review R12, run r07).
      - 0 router, 0 DRC
      - 965,761
 
+   * - `r16`_ release 1.0: release sign-off and views
+     - 25a7125 built, 6b330eb released
+     - whole sign-off with the release bars, views
+     - +0.085 (sign-off)
+     - 0.000
+     - +0.100 fast, +0.399 slow
+     - --
+     - 0 router, 0 DRC
+     - 965,761
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -209,3 +219,4 @@ timing NCO's adders (design review R12, run r07).
 .. _r13: r13_empty_build.rst
 .. _r14: r14_clock_tree_and_sram_pins.rst
 .. _r15: r15_final_signoff.rst
+.. _r16: r16_release_1_0.rst

@@ -81,4 +81,4 @@ trials of run r14 found nothing that shortens it and still closes. Notes that si
 printed, which bound the pass: paths through the SRAMs, their power and the IR drop rest on
 typical-only views and are estimates; the SRAMs are black boxes to DRC and LVS, and density
 was not checked; the RTL comparison rests on random cycles for the correlator outputs of
-``u_bmu``; three crossing mutants survive (see the testbench's known gaps).
+``u_bmu`` (2,105 of 24,098 compare points); three crossing mutants survive (see the testbench's known gaps).

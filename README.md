@@ -12,6 +12,11 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r15).
 
+**Release 1.0** is the layout of commit 25a7125, released from commit 6b330eb, which adds
+only documents and the recorded figures (run r16). On a fresh clone with an empty build
+folder, `make signoff` and then `signoff run signoff/toadflax_demod.toml --release` both
+gave SIGNOFF PASS, and `make views` built and read back every hand-off view.
+
 The block is **signed off**: the whole sign-off of commit 25a7125 from an empty build
 folder (run r15) gave SIGNOFF PASS with 29 checks passed (the record check writes the figures in such a run), and the project's own
 scan-shift, four-state reset, cell-audit and hold-share checks passed with it. The table
