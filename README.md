@@ -18,12 +18,13 @@ folder, `make signoff` and then `signoff run signoff/toadflax_demod.toml --relea
 gave SIGNOFF PASS, and `make views` built and read back every hand-off view.
 
 The block is **signed off**: the whole sign-off of commit 25a7125 from an empty build
-folder (run r15) gave SIGNOFF PASS with 29 checks passed (the record check writes the figures in such a run), and the project's own
-scan-shift, four-state reset, cell-audit and hold-share checks passed with it. The table
-gives each target of the requirements against what that run measured; the
-[runs record](runs/README.rst) has the run behind each figure.
+folder (run r15) gave SIGNOFF PASS with 29 checks passed, the record check writing the
+figures, and the project's own scan-shift, four-state reset, cell-audit and hold-share checks
+passed with it. The table gives each target of the requirements against the release run
+(r16, on that build), whose figures are those of r15; the [runs record](runs/README.rst) has
+the run behind each figure.
 
-| Target | Limit | Measured (run r15 unless named) |
+| Target | Limit | Measured (release run r16 unless named) |
 |---|---|---|
 | Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.085 ns slack |
 | Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.399, +0.194, +0.100 ns |
