@@ -36,7 +36,7 @@ UNITS := u_input u_bmu u_acs_array u_regex u_traceback u_out_fifo u_loops u_regs
 # Layout stage environment
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH)/$(TOP).v
 
-.PHONY: all cells synth floorplan pdn scan place timing-place equivalence picture check-flow-fails \
+.PHONY: all cells synth breakdown floorplan pdn scan place timing-place equivalence picture check-flow-fails \
         check-model check-units check-units-fails check-bench signoff-function signoff-early ci-flow signoff \
         check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
 
@@ -53,11 +53,17 @@ $(SRAM_LIBS) $(SRAM_LEFS) &: FORCE
 
 # Stages, run by the tools in tools/tools.mk
 synth: $(SYNTH)/$(TOP).v
+breakdown: $(SYNTH)/bmu_breakdown.txt
 floorplan: $(LAYOUT)/1_floorplan.odb
 pdn: $(LAYOUT)/2_pdn.odb
 scan: $(LAYOUT)/3_scan.odb
 place: $(LAYOUT)/4_place.def
 timing-place: $(LAYOUT)/reports/wns.rpt
+
+# Cells of the branch-metric unit by function
+$(SYNTH)/bmu_breakdown.txt: scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v
+	python3 scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v $(SLOW_LIB) --units-report $(SYNTH)/units.rpt > $@
+	cat $@
 
 # Hand-off views, built from the final database and the last sign-off run
 VIEWS := $(BUILD)/views
