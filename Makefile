@@ -220,7 +220,8 @@ check-units:
 	tests/unit/run_back.sh
 
 # The back-end testbench must catch a register file whose resets clear the other domain
-# asynchronously. That copy has no core_clear, so its check is left out.
+# asynchronously. That copy has no core_clear, so its check is left out. The trellis testbench
+# must catch samples that change inside the correlators' two cycles.
 UNIT_FAULTS := $(BUILD)/faults
 
 check-units-fails:
@@ -235,6 +236,16 @@ check-units-fails:
 	else \
 	  grep -m 1 "moved between clock edges" $(UNIT_FAULTS)/back_async_clear.out; \
 	  echo "check-units-fails: PASS, the testbench caught the asynchronous clear"; \
+	fi
+	@if TRELLIS_BUILD=$(UNIT_FAULTS)/trellis_late_samples TRELLIS_DEFINES=+define+LATE_SAMPLES \
+	    tests/unit/run_trellis.sh > $(UNIT_FAULTS)/trellis_late_samples.out 2>&1; then \
+	  tail -5 $(UNIT_FAULTS)/trellis_late_samples.out; echo "check-units-fails: FAIL, the trellis testbench passed samples loaded in cycle 0"; exit 1; \
+	elif ! grep -q "correlator input changed inside its two-cycle path" $(UNIT_FAULTS)/trellis_late_samples.out; then \
+	  tail -20 $(UNIT_FAULTS)/trellis_late_samples.out; \
+	  echo "check-units-fails: FAIL, the trellis testbench failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 "correlator input changed inside its two-cycle path" $(UNIT_FAULTS)/trellis_late_samples.out; \
+	  echo "check-units-fails: PASS, the correlators' assertion caught samples loaded in cycle 0"; \
 	fi
 
 # Top-level testbench runs, with the array bound check bound into the FIFOs

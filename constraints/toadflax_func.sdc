@@ -85,3 +85,25 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# asy
 # carry no clock. The bound keeps the assertion and the synchronizer inputs within one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}] ;# asynchronous resets, bounded above
+
+# Correlators
+# The branch-metric unit's correlators read the front end's sample and index registers, which load
+# at the end of cycle 3 of a running slot, and the unit's start and index flags, and they feed the
+# correlation registers, which load only at the end of cycle 1 of a running slot. No such input
+# changes at the end of cycle 0: the unit's assertion correlator_inputs_held checks that in every
+# simulation. These paths therefore have two cycles, and their hold check stays at the launch edge.
+# The flat netlist names registers with dots, and synthesis, which keeps the units, with slashes.
+proc toadflax_registers {patterns} {
+  set cells [get_cells -quiet [string map {/ .} $patterns]]
+  if {[llength $cells] == 0} {
+    set cells [get_cells -quiet $patterns]
+  }
+  if {[llength $cells] == 0} {
+    error "toadflax_func.sdc: no register matches $patterns"
+  }
+  return $cells
+}
+set correlator_inputs [toadflax_registers {u_input/bmu_sample0_* u_input/bmu_sample1_* u_input/bmu_index5* u_bmu/started* u_bmu/select_index5*}]
+set correlator_outputs [toadflax_registers {u_bmu/corr_i* u_bmu/corr_q*}]
+set_multicycle_path 2 -setup -from $correlator_inputs -to $correlator_outputs ;# two-cycle correlators, see above
+set_multicycle_path 1 -hold -from $correlator_inputs -to $correlator_outputs ;# hold at the launch edge, see above

@@ -2,7 +2,8 @@ Toadflax-DEMOD design review
 ============================
 
 The plan was reviewed against the requirements before any design work, by working
-concrete cases through it. Each row gives the failing case that was found, its
+concrete cases through it. Rows R14 to R18 come from the same kind of review of the
+branch-metric unit's change for release 1.1 (run r17). Each row gives the failing case that was found, its
 severity, the fix now in the specification, and the test or run that covers it. The
 last column names the check exactly, and says where a check is not yet in place.
 
@@ -148,6 +149,89 @@ last column names the check exactly, and says where a check is not yet in place.
        interface, Bit port).
      - Model test of the two worked words; bench run ``test=bit_order`` with the
        words typed into the testbench.
+   * - R14
+     - The correlators now read the front end's
+       sample and index registers (``bmu_sample0_i`` to ``bmu_sample1_q``,
+       ``bmu_index5``) and the unit's ``started`` and ``select_index5``. The path
+       takes about 20 ns at the slow corner, so it has two cycles only while none of
+       these 43 registers changes at the end of cycle 0 of a running slot. The front
+       end loads them at the end of cycle 3 of running slots alone, so steady slots,
+       one or several stalled slots and the idle slot of an index repeat hold them,
+       and each correlation register takes the value it took before. A front end
+       that loaded them in another cycle would corrupt the correlations with no
+       timing failure.
+     - serious
+     - A multicycle path of 2 from these registers to ``corr_i`` and ``corr_q``, with
+       hold at the launch edge, and the assertion ``correlator_inputs_held`` in
+       ``u_bmu`` (Toadflax-DEMOD specification, Correlators).
+     - Assertion ``correlator_inputs_held`` in ``rtl/bmu.sv``, in the eleven
+       top-level testbench runs (the real front end, with stalls in ``random_gaps``
+       and ``backpressure`` and idle slots in ``wrong_index``) and in the trellis unit
+       testbench (samples loaded at the end of cycle 3, 15 to 25% stalled slots).
+       ``make check-units-fails`` requires it to fail when the trellis testbench
+       loads the samples in cycle 0.
+   * - R15
+     - The index select is now combinational,
+       ``started ? bmu_index5 : select_index5``. In the first running slot after
+       reset ``started`` is 0 and the correlators take the reset value of
+       ``select_index5``, as before, and ``started`` rises at the end of that
+       slot's cycle 3, two cycles ahead of the next load. ``select_index5`` loads
+       on the same ``load_clk`` edge as the correlation registers, so that path has
+       a real hold check at that edge. A setup multicycle alone would move the hold
+       check to the next edge and ask for a full period of minimum delay into 1,664
+       registers.
+     - moderate
+     - Both registers are in the exception's start list, and
+       ``set_multicycle_path 1 -hold`` keeps the hold check at the launch edge.
+     - Hold timing of the multicycle constraint in the layout and sign-off; the first
+       running slot after reset in the top-level runs and after the restarts of
+       ``core_reset`` and ``reset_pulse``; the assertion, which lists both registers.
+   * - R16
+     - The correlators' inputs now have an asynchronous clear, while the correlation
+       registers have none and load through a latch gate. A core reset late in
+       cycle 1 of a running slot, too late for the enable to drop before the latch
+       closes, clears the inputs while the gate still passes the edge, so a
+       correlation register can load a mix of old and cleared bits or go
+       metastable. Before, the correlators read registers without a reset. A reset
+       in any other cycle loads nothing.
+     - minor
+     - None needed. The same reset clears ``select_valid``, so no ACS pass writes
+       with those correlations, and the first running slot after the release
+       reloads the correlation registers one running slot before ``select_valid``
+       rises.
+     - Bench runs ``test=core_reset`` and ``test=reset_pulse`` match the model after
+       the restart. The mixed load itself is not checked, because a simulation
+       without delays cannot place the reset inside the latch window and the
+       assertion is off during reset.
+   * - R17
+     - In scan capture (``scan_en`` 0, ``test_mode`` 1) the clock gates follow
+       their functional enables from the shifted state, and the two-cycle exception
+       is false. Launched on shift, any input can change at the last shift edge and
+       the correlation registers load on the capture edge when ``slot_run`` and
+       ``slot_cycle`` are both 1. Launched on capture, a state with ``slot_run`` 1,
+       ``slot_cycle`` 0 and the front end's cycle count at 3 loads the samples on
+       the first capture edge and the correlation registers on the second. The path
+       fits a 40 ns period but not 12.82 ns, which it met before the change.
+     - moderate
+     - Capture runs at the 25 MHz shift clock, or patterns captured at the core
+       period mask the 1,664 flops of ``corr_i`` and ``corr_q``, as the integration
+       notes state (Toadflax-DEMOD integration notes, Test).
+     - Not checked. The project has no capture-mode constraints and no pattern
+       generation, and the scan check only shifts.
+   * - R18
+     - The exception finds its registers by name, with dots in the flat netlist and
+       slashes where synthesis keeps the units. In the synthesized netlist of this
+       change both forms give the 43 registers of the correlators' fan-in and the
+       1,664 correlation registers, and nothing else. A new register whose name
+       matches a pattern and that feeds the correlators would be relaxed without
+       the assertion watching it.
+     - minor
+     - The constraints stop with an error when a list matches nothing. A pattern
+       that matches too little leaves its paths at one cycle, where they fail setup
+       by about 8 ns.
+     - Setup timing in synthesis, layout and sign-off for a pattern that matches too
+       little. Not checked for a pattern that matches too much, since nothing
+       compares the lists with the correlators' fan-in or with the assertion.
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty

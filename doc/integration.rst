@@ -272,6 +272,12 @@ Chain   Clock     Flops
 synchronizers, so the reset pins control every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in
 function.
 
+Capture at the 25 MHz shift clock. During capture the clock gates follow their functional
+enables from the shifted state, so the correlators' two-cycle path (Toadflax-DEMOD
+specification, Correlators) can be given a single cycle, which it does not meet at 12.82 ns.
+If you capture at the core period, mask the 1,664 correlation flops (``u_bmu.corr_i`` and
+``u_bmu.corr_q``).
+
 Memories
 --------
 

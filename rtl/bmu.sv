@@ -25,13 +25,11 @@ module bmu
 );
 
   // Slot control
-  logic load_sample;
   logic load_symbol;
   logic pipe_enable;
   logic started;
   logic repeat_pending;
 
-  assign load_sample = slot_run && (slot_cycle == 2'd0);
   assign load_symbol = slot_run && (slot_cycle == 2'd1);
   assign pipe_enable = slot_run || slot_idle;
 
@@ -59,16 +57,8 @@ module bmu
   assign idle_request = repeat_pending;
 
   // Gated clocks
-  logic sample_clk;
   logic load_clk;
   logic pipe_clk;
-
-  clock_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (load_sample),
-    .test_enable (scan_en),
-    .gated_clk   (sample_clk)
-  );
 
   clock_gate u_load_gate (
     .clk         (clk),
@@ -84,27 +74,20 @@ module bmu
     .gated_clk   (pipe_clk)
   );
 
-  // Capture the samples a cycle ahead of the symbol, for the correlators. The front end
-  // holds them from the end of the slot before. The index is kept once for each input,
-  // since a single register would drive every coefficient choice.
-  logic signed [BMU_SAMPLE_BITS-1:0] sample0_i;
-  logic signed [BMU_SAMPLE_BITS-1:0] sample0_q;
-  logic signed [BMU_SAMPLE_BITS-1:0] sample1_i;
-  logic signed [BMU_SAMPLE_BITS-1:0] sample1_q;
-  logic [3:0]                        sample_index5;
+  // The correlators read the front end's sample registers directly. Those load at the end of
+  // cycle 3 of a running slot and hold until the end of cycle 3 of the next running one, and the
+  // correlation registers load at the end of cycle 1 of a running slot. Nothing that the
+  // correlators read changes at the end of cycle 0, so they have two cycles: the constraints
+  // give the path a multicycle of 2, and the assertion below checks the hold in every run.
   logic                              select_index5;
   logic [1:0]                        select_row;
   logic                              select_parity;
   logic                              select_valid;
   logic [1:0]                        select_lag;
+  logic [3:0]                        sample_index5;
 
-  always_ff @(posedge sample_clk) begin
-    sample0_i     <= bmu_sample0_i;
-    sample0_q     <= bmu_sample0_q;
-    sample1_i     <= bmu_sample1_i;
-    sample1_q     <= bmu_sample1_q;
-    sample_index5 <= {4{started ? bmu_index5 : select_index5}};
-  end
+  // The first running slot interpolates symbol 0 under the reset index
+  assign sample_index5 = {4{started ? bmu_index5 : select_index5}};
 
   // Restart the class rotation at an index repeat
   always_ff @(posedge load_clk or negedge rst_n) begin
@@ -167,10 +150,10 @@ module bmu
   logic [63:0][CORR_BITS-1:0] corr_q;
 
   bmu_correlator u_correlator (
-    .sample0_i (sample0_i),
-    .sample0_q (sample0_q),
-    .sample1_i (sample1_i),
-    .sample1_q (sample1_q),
+    .sample0_i (bmu_sample0_i),
+    .sample0_q (bmu_sample0_q),
+    .sample1_i (bmu_sample1_i),
+    .sample1_q (bmu_sample1_q),
     .index5    (sample_index5),
     .corr_i    (corr_next_i),
     .corr_q    (corr_next_q)
@@ -180,6 +163,12 @@ module bmu
     corr_i <= corr_next_i;
     corr_q <= corr_next_q;
   end
+
+  // The correlators' inputs hold over the first of their two cycles (the multicycle path)
+  correlator_inputs_held : assert property (@(posedge clk) disable iff (!rst_n)
+    load_symbol |-> $stable({bmu_sample0_i, bmu_sample0_q, bmu_sample1_i, bmu_sample1_q,
+                             bmu_index5, started, select_index5}))
+    else $error("bmu: a correlator input changed inside its two-cycle path");
 
   // Pass control down the pipeline
   logic [1:0] project_class;

@@ -5,6 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TRELLIS_BUILD:-$root/build/trellis}
 threads=${TRELLIS_THREADS:-2}
+defines=${TRELLIS_DEFINES:-}
 mkdir -p "$build"
 
 for tool in python3 verilator; do
@@ -61,7 +62,8 @@ EOF
 
 # Build the bench
 echo "run_trellis: building with Verilator"
-verilator --binary --timing --assert -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-UNUSEDPARAM \
+# shellcheck disable=SC2086
+verilator --binary --timing --assert -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-UNUSEDPARAM $defines \
   --top-module trellis_tb --Mdir "$build/obj" -o trellis_tb \
   "$root/rtl/toadflax_pkg.sv" \
   "$root/rtl/toadflax_tables_pkg.sv" \

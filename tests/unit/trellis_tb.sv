@@ -185,6 +185,14 @@ module trellis_tb;
   logic                       bmu_repeat;
   int unsigned                symbols_loaded;
 
+  // Load the samples as the front end does, at the end of cycle 3. The fault build loads them a
+  // cycle late, inside the correlators' two cycles, which the unit's assertion must catch.
+`ifdef LATE_SAMPLES
+  localparam logic [1:0] SAMPLE_LOAD_CYCLE = 2'd0;
+`else
+  localparam logic [1:0] SAMPLE_LOAD_CYCLE = 2'd3;
+`endif
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bmu_sample0_i  <= '0;
@@ -194,7 +202,7 @@ module trellis_tb;
       bmu_index5     <= 1'b0;
       bmu_repeat     <= 1'b0;
       symbols_loaded <= 0;
-    end else if (slot_run && slot_cycle == 2'd3) begin
+    end else if (slot_run && slot_cycle == SAMPLE_LOAD_CYCLE) begin
       symbols_loaded <= symbols_loaded + 1;
       if (symbols_loaded < symbol_count) begin
         bmu_sample0_i <= trace_sample[symbols_loaded][0];
