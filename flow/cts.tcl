@@ -22,9 +22,10 @@ set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 
 # Build the trees
 # The SRAM clock pins stay on the root net. The tree builder balances them with the registers
-# around them, which the clock report shows per macro. No tree wire runs over 300 um between
-# cells, since the routes of longer ones came out over the slew limit on the gated branches.
-# The tree may spend up to 0.3 ns of skew on the data paths. With the skew held to 0.15 ns,
+# around them, which the clock report shows per macro. Tree wires are not bounded in length.
+# A 300 um bound kept them short while the branch-metric unit had 49,000 cells (run r14). With
+# 38,000 it costs 1.9 ns of latency at ss, and that layout missed setup after the ECO (run
+# r18). The tree may spend up to 0.3 ns of skew on the data paths. With the skew held to 0.15 ns,
 # the branch-metric and ACS paths missed by 0.37 ns after routing (run r08, trial b2), and
 # with the skew freed by 0.30 ns. Clock gates may be copied, each copy beside a group of its
 # registers: from the placement of run r12 that took 0.42 ns off the tree's latency and lost
@@ -32,7 +33,7 @@ set_placement_padding -masters $npc_notch_cells -left 1 -right 1
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -max_skew 0.45 -useful_skew 0.3 -max_slew 0.16 -sink_clustering_size 48 -sink_clustering_max_diameter 200 -apply_ndr none \
-  -distance_between_buffers 300 -clone_clock_gates
+  -clone_clock_gates
 
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
