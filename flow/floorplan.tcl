@@ -252,11 +252,27 @@ foreach lower $macro_boxes {
 }
 
 # Pins, each group in the logic band of its edge
-foreach {side patterns} $pin_sides {
+set spanned {}
+foreach {patterns span} $pin_spans {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
       lappend names [get_name $port]
+    }
+  }
+  lassign $span from to
+  set region [format "bottom:%.2f-%.2f" [expr {$core_x + $from * $core_width}] [expr {$core_x + $to * $core_width}]]
+  set_io_pin_constraint -pin_names $names -region $region
+  puts "floorplan: [llength $names] pins on $region"
+  lappend spanned {*}$names
+}
+foreach {side patterns} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      if {[get_name $port] ni $spanned} {
+        lappend names [get_name $port]
+      }
     }
   }
   switch $side {

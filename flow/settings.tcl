@@ -59,6 +59,12 @@ set pin_sides {
   right  {bit_*}
   bottom {clk rst_n apb_* irq scan_* test_mode}
 }
+# Stretches of an edge, as fractions of the core width from the west, for groups whose units
+# would otherwise follow wherever the pin placer puts them
+set pin_spans {
+  {apb_* irq}  {0.05 0.30}
+  {clk rst_n}  {0.40 0.60}
+}
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
