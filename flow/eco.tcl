@@ -68,6 +68,51 @@ puts "eco: routed design, setup $setup ns at the slow corner, hold $hold ns, $sl
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/eco_setup_paths_before.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold_paths_before.rpt
 
+# Route the detoured nets again, alone
+# The detailed route of the whole design leaves some long nets at several times their span,
+# where the rows were crowded at the time. Routed again into the finished design they mostly
+# take a short path: in run r18, 106 such nets went back, the pins over the slew limit fell
+# from 56 to 6 and setup rose from 0.06 to 0.54 ns.
+set block [ord::get_db_block]
+set detoured {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} continue
+  set box [$net getTermBBox]
+  set length [$wire getLength]
+  if {$length > 300000 && $length > 2.5 * ([$box dx] + [$box dy])} {
+    lappend detoured $net
+  }
+}
+global_route -start_incremental
+foreach net $detoured {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set markers [detailed_route_num_drvs]
+puts "eco: [llength $detoured] detoured nets routed again, $antennas antenna violations, $markers rule markers"
+if {$markers > 0 || $antennas > 0} {
+  stop_flow "the detoured nets did not route clean again"
+}
+load_parasitics
+set setup [worst_slack max slow]
+set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
+without_straps {
+  set slews [report_slew eco_rerouted]
+}
+puts "eco: rerouted design, setup $setup ns at the slow corner, hold $hold ns, $slews pins over the slew limit"
+write_db $build/6_rerouted.odb
+write_def $build/6_rerouted.def
+
 set clock_pins [count_slow_clock_pins $clock_slew_limit]
 puts "eco: $clock_pins clock pins over $clock_slew_limit ns"
 if {$setup >= $eco_setup_margin && $hold >= 0 && $slews == 0 && $clock_pins == 0} {
@@ -163,9 +208,9 @@ proc mend_round {round} {
 # they are routed and extracted. A round is kept only if it leaves no router marker, hold no
 # worse, no more pins over a limit and setup no more than 0.05 ns worse (0.02 ns after the
 # first round), and a later round only if it also mends some pin or gains setup. Otherwise
-# the last kept round, or the routed design, passes through.
-file copy -force $build/6_route.odb $build/6_eco.odb
-file copy -force $build/6_route.def $build/6_eco.def
+# the last kept round, or the rerouted design, passes through.
+file copy -force $build/6_rerouted.odb $build/6_eco.odb
+file copy -force $build/6_rerouted.def $build/6_eco.def
 set kept [list $setup $hold [expr {$slews + $clock_pins}]]
 for {set round 1} {$round <= 3} {incr round} {
   set markers [mend_round $round]
