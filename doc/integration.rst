@@ -109,18 +109,18 @@ Kind        Instances  Cells
 ==========  =========  ==========================================================
 tap         20,396     ``tapvpwrvgnd_1``
 tie         190        ``conb_1``
-fill        21,238     ``fill_*``
-decap       45,694     ``decap_*``
-clock       5,757      clock buffers and inverters, clock gates and their copies
-hold/delay  195        ``dlygate4sd3_1``
-antenna     337        ``diode_2``, 194 of them beside the SRAM inputs
-scan flop   7,956      ``sdf*``, ``sedf*``
-buffer      31,300     ``buf_*``, ``inv_*``
-logic       66,379     every other approved cell
+fill        22,433     ``fill_*``
+decap       51,460     ``decap_*``
+clock       4,327      clock buffers and inverters, clock gates and their copies
+hold/delay  81         ``dlygate4sd3_1``
+antenna     330        ``diode_2``, 194 of them beside the SRAM inputs
+scan flop   7,912      ``sdf*``, ``sedf*``
+buffer      26,714     ``buf_*``, ``inv_*``
+logic       56,853     every other approved cell
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of run r15, which has 199,448 instances and none outside the
+The table gives the final DEF of run r18, which has 190,702 instances and none outside the
 list.
 
 Placement and pins
@@ -135,37 +135,38 @@ You can route over the block on met5 between the block's own met5 supply straps.
 The sample port is on the west edge, the bit port on the east edge, and the APB port,
 interrupt, clocks, resets and scan ports on the south edge. Each pin is a met2 shape of
 0.14 x 0.49 um on the south edge, or a met3 shape of 0.80 x 0.30 um on the west and east
-edges, placed at the die's edge. The table gives the span of each port along
-its edge, from the die's lower-left corner, as ``scripts/pin_table.py`` reads it from the
-final DEF of run r15.
+edges, placed at the die's edge. The APB port and the interrupt lie between about 110 and
+530 um from the west, and ``clk`` and ``rst_n`` near 808 um. The table gives the span of each
+port along its edge, from the die's lower-left corner, as ``scripts/pin_table.py`` reads it
+from the final DEF of run r18.
 
-=================  ====  =========  =====  =====  ==================
+=================  ====  =========  =====  =====  =================
 Port               Bits  Direction  Side   Layer  Position (um)
-=================  ====  =========  =====  =====  ==================
+=================  ====  =========  =====  =====  =================
 ``s_axis_tdata``   32    input      west   met3   20.74 to 608.26
-``s_axis_tready``  1     output     west   met3   151.30
-``s_axis_tvalid``  1     input      west   met3   153.34
-``apb_pwdata``     32    input      south  met2   20.47 to 353.97
-``rst_n``          1     input      south  met2   213.67
-``test_mode``      1     input      south  met2   215.97
-``apb_clk``        1     input      south  met2   218.27
-``apb_prdata``     32    output     south  met2   222.87 to 390.77
-``apb_pready``     1     output     south  met2   232.07
-``apb_rst_n``      1     input      south  met2   234.37
-``apb_penable``    1     input      south  met2   252.77
-``apb_psel``       1     input      south  met2   259.67
-``apb_pslverr``    1     output     south  met2   261.97
-``apb_pwrite``     1     input      south  met2   264.27
-``irq``            1     output     south  met2   266.57
-``apb_paddr``      12    input      south  met2   273.47 to 310.27
-``scan_out``       9     output     south  met2   554.07 to 1384.37
-``clk``            1     input      south  met2   1023.27
-``scan_en``        1     input      south  met2   1131.37
-``scan_in``        9     input      south  met2   1952.47 to 1970.87
-``bit_valid``      1     output     east   met3   516.46
-``bit_ready``      1     input      east   met3   518.50
-``bit_data``       16    output     east   met3   520.54 to 551.14
-=================  ====  =========  =====  =====  ==================
+``s_axis_tvalid``  1     input      west   met3   351.22
+``s_axis_tready``  1     output     west   met3   373.66
+``scan_in``        9     input      south  met2   20.47 to 1952.47
+``apb_pwdata``     32    input      south  met2   110.17 to 480.47
+``irq``            1     output     south  met2   349.37
+``apb_pwrite``     1     input      south  met2   351.67
+``apb_clk``        1     input      south  met2   381.57
+``apb_prdata``     32    output     south  met2   383.87 to 526.47
+``apb_paddr``      12    input      south  met2   397.67 to 422.97
+``apb_pslverr``    1     output     south  met2   425.27
+``apb_psel``       1     input      south  met2   427.57
+``apb_penable``    1     input      south  met2   443.67
+``apb_pready``     1     output     south  met2   452.87
+``test_mode``      1     input      south  met2   482.77
+``apb_rst_n``      1     input      south  met2   487.37
+``scan_en``        1     input      south  met2   494.27
+``scan_out``       9     output     south  met2   687.47 to 1202.67
+``rst_n``          1     input      south  met2   807.07
+``clk``            1     input      south  met2   809.37
+``bit_valid``      1     output     east   met3   514.42
+``bit_data``       16    output     east   met3   516.46 to 549.10
+``bit_ready``      1     input      east   met3   526.66
+=================  ====  =========  =====  =====  =================
 
 Power
 -----
@@ -178,16 +179,16 @@ SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
 of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
-the following in run r15, so the chip grid may drop 2.8% at the straps:
+the following in run r18, so the chip grid may drop 2.8% at the straps:
 
 ======  ===========  =======
 Rail    Worst drop   Share
 ======  ===========  =======
-VPWR    2.73 mV      0.15%
+VPWR    2.72 mV      0.15%
 VGND    2.97 mV      0.17%
 ======  ===========  =======
 
-These drops and the block's 129 mW at the typical corner are estimates, because the SRAMs'
+These drops and the block's 127 mW at the typical corner are estimates, because the SRAMs'
 power is taken as 6 mW each from their typical views.
 
 Clocks and resets
@@ -196,26 +197,25 @@ Clocks and resets
 ``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
 assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
 5% derate on cells and wires. The block's clock trees give these arrivals at the register
-clock pins in run r15 (ns, from the clock pin, derates included):
+clock pins in run r18 (ns, from the clock pin, derates included):
 
 =========  ==============  =====  =====  =====  =====
 Clock      Corner          Min    Mean   Max    Skew
 =========  ==============  =====  =====  =====  =====
-core_clk   ss_100C_1v60    5.481  5.828  6.242  0.761
-core_clk   tt_025C_1v80    2.978  3.179  3.401  0.423
-core_clk   ff_n40C_1v95    1.918  2.044  2.194  0.276
-apb_clk    ss_100C_1v60    1.557  1.606  1.682  0.126
-apb_clk    tt_025C_1v80    0.841  0.867  0.914  0.072
-apb_clk    ff_n40C_1v95    0.553  0.572  0.602  0.049
+core_clk   ss_100C_1v60    3.934  4.184  4.405  0.471
+core_clk   tt_025C_1v80    2.164  2.312  2.426  0.261
+core_clk   ff_n40C_1v95    1.416  1.504  1.567  0.150
+apb_clk    ss_100C_1v60    1.497  1.534  1.557  0.060
+apb_clk    tt_025C_1v80    0.803  0.827  0.836  0.033
+apb_clk    ff_n40C_1v95    0.523  0.547  0.555  0.033
 =========  ==============  =====  =====  =====  =====
 
-The core tree is deep because 97% of its 7,690 registers sit behind 69 clock gates, two of
-which clock 1,673 registers each, and every branch is balanced to the deepest. No wire
-between two tree cells is longer than 300 um, since longer wires were detoured by the router
-in the crowded branch-metric rows. Without that bound the tree was 1.4 ns earlier but the
-layout did not close (run r14). The skew above the tree's own 0.3 ns comes from capture
-registers that the layout's last step clocks later on purpose, and from the tree's useful
-skew. Balance your own clock tree to the mean arrival at the corner you close at, because
+Of the 7,646 registers of the core tree 97% sit behind clock gates, and every branch is
+balanced to the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
+came out at 5.83 ns mean at ss with 0.76 ns of skew (run r15). Release 1.1 drops the bound,
+which its smaller branch-metric unit allows (run r18). The skew above the tree's own 0.3 ns
+comes from capture registers that the layout's last step clocks later on purpose, and from
+the tree's useful skew. Balance your own clock tree to the mean arrival at the corner you close at, because
 the port budgets count from it.
 
 Each clock has its own reset, ``rst_n`` and ``apb_rst_n``, asserted asynchronously and
@@ -261,10 +261,10 @@ domain:
 ======  ========  ========
 Chain   Clock     Flops
 ======  ========  ========
-0 to 2  clk       961 each
-3       clk       962
-4 to 6  clk       961 each
-7       clk       962
+0       clk       955
+1 to 3  clk       956 each
+4       clk       955
+5 to 7  clk       956 each
 8       apb_clk   266
 ======  ========  ========
 
@@ -286,25 +286,25 @@ input transition of 0.04 ns. Every setup, hold and access figure through an SRAM
 slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
 and is an estimate until the memories are characterized. The layout holds the address and
 mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
-transitions at the slow corner in run r15, over the six macros (``reports/sram_pins.txt``
+transitions at the slow corner in run r18, over the six macros (``reports/sram_pins.txt``
 in the views gives each macro):
 
 ==========================  ========  ===========
 Pins                        Limit     Worst
 ==========================  ========  ===========
-``addr0``                   0.2 ns    0.169 ns
-``wmask0``                  0.2 ns    0.002 ns
-``din0``                    0.75 ns   0.582 ns
-``csb0``                    0.75 ns   0.353 ns
-``web0``                    0.75 ns   0.353 ns
-``clk0``                    0.75 ns   0.104 ns
+``addr0``                   0.2 ns    0.142 ns
+``wmask0``                  0.2 ns    0.001 ns
+``din0``                    0.75 ns   0.606 ns
+``csb0``                    0.75 ns   0.434 ns
+``web0``                    0.75 ns   0.335 ns
+``clk0``                    0.75 ns   0.102 ns
 ==========================  ========  ===========
 
 What is not signed off
 ----------------------
 
-* The synthesized cell count, 83,782 against the specification's ceiling of 76,000, is
-  missed and stands open. Sign-off's size check passes at 1.5 times the ceiling.
+* Scan capture at the core period is not timed. The correlators' two-cycle path gets one
+  cycle there (see Test).
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
 * The timing models are written in mode ``func`` only, and leave out exceptions with

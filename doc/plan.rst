@@ -473,7 +473,7 @@ core     1988.12       1528.64       3.0391
 A later RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit. Release 1.1 changed the branch-metric unit for the size ceiling, inside
 the same outline. Synthesis then gives 72,679 cells without the SRAMs (83,782 in release
-1.0), of which ``u_bmu`` has 38,230 (run r17).
+1.0), of which ``u_bmu`` has 38,230 (run r17). The RTL froze again at commit 87517df.
 
 The met5 supply straps stand 180 um apart. The lowest SRAM is 397.5 um tall and its own
 supply stripes end about 5 um inside its edges, so any pitch under 194 um puts two straps

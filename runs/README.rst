@@ -9,7 +9,8 @@ uncertainty). Area is the standard-cell area in um2, without the six SRAMs
 The RTL was frozen after run r05, at commit 477e78b, with a core of 1988.12 x 1528.64 um
 and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1). The outline has
 not moved since. The RTL changed again before run r08, for the reset crossings and the
-timing NCO's adders (design review R12, run r07).
+timing NCO's adders (design review R12, run r07), and for release 1.1 in the branch-metric
+unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,26 @@ timing NCO's adders (design review R12, run r07).
      - 0 router, 0 DRC
      - 965,761
 
+   * - `r17`_ branch-metric unit by function; two-cycle correlators
+     - b72f539, 87517df
+     - synthesis, placement
+     - +0.451 (placed, after repair)
+     - 0.000
+     - not timed
+     - --
+     - --
+     - 649,126 (synthesized)
+
+   * - `r18`_ release 1.1 layout trials and sign-off from an empty build
+     - dcc2015
+     - GDS, whole sign-off
+     - +0.727 (sign-off)
+     - 0.000
+     - +0.074 fast, +0.349 slow
+     - --
+     - 0 router, 0 DRC
+     - 904,459
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -220,3 +241,5 @@ timing NCO's adders (design review R12, run r07).
 .. _r14: r14_clock_tree_and_sram_pins.rst
 .. _r15: r15_final_signoff.rst
 .. _r16: r16_release_1_0.rst
+.. _r17: r17_bmu_area_breakdown.rst
+.. _r18: r18_release_1_1_layout.rst

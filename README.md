@@ -10,63 +10,69 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r15).
+The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r18).
 
-**Release 1.0** is the layout of commit 25a7125, released from commit 6b330eb, which adds
-only documents and the recorded figures (run r16). On a fresh clone with an empty build
-folder, `make signoff` and then `signoff run signoff/toadflax_demod.toml --release` both
-gave SIGNOFF PASS, and `make views` built and read back every hand-off view.
+**Release 1.1** is the layout of commit dcc2015, released from the commit that records its
+figures (run r19). It recovers the branch-metric unit's area without changing the function:
+the correlators now take two cycles from the front end's sample registers, synthesis gives
+72,679 cells against the ceiling of 76,000 (83,782 in release 1.0), and the layout closes
+in the same outline with a clock tree 1.6 ns shorter at ss. On a fresh clone with an empty
+build folder, `make signoff` (run r18) and then `signoff run signoff/toadflax_demod.toml
+--release` (run r19) both gave SIGNOFF PASS, and `make views` built and read back every
+hand-off view. The previous release, 1.0, is the layout of commit 25a7125, released from
+commit 6b330eb (runs r15 and r16).
 
-The block is **signed off**: the whole sign-off of commit 25a7125 from an empty build
-folder (run r15) gave SIGNOFF PASS with 29 checks passed, the record check writing the
-figures, and the project's own scan-shift, four-state reset, cell-audit and hold-share checks
-passed with it. The table gives each target of the requirements against the release run
-(r16, on that build), whose figures are those of r15; the [runs record](runs/README.rst) has
-the run behind each figure.
+The block is **signed off**: the whole sign-off of commit dcc2015 from an empty build folder
+gave SIGNOFF PASS with 29 checks passed, and the project's own scan-shift, four-state reset,
+cell-audit and hold-share checks passed with it. The table gives each target of the
+requirements against that run; the [runs record](runs/README.rst) has the run behind each
+figure.
 
-| Target | Limit | Measured (release run r16 unless named) |
+| Target | Limit | Measured (run r18 unless named) |
 |---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.085 ns slack |
-| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.399, +0.194, +0.100 ns |
-| Scan shift, both clocks at 25 MHz | 40 ns | +10.92 ns setup, hold as above |
-| Clock-pin slew at tt | 150 ps | 122 ps |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.727 ns slack |
+| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.349, +0.168, +0.074 ns |
+| Scan shift, both clocks at 25 MHz | 40 ns | +10.89 ns setup, hold as above |
+| Clock-pin slew at tt | 150 ps | 110 ps |
 | Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot (testbench run `test=workload`) |
 | Carrier loop latency | 56 cycles | 54 cycles (front-end unit testbench) |
-| Cells (specification's ceiling) | 76,000 | 83,782 synthesized: **missed**, see below |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006, 48.71% |
+| Cells (specification's ceiling) | 76,000 | 72,679 synthesized |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006; 48.71% in release 1.0, whose outline is kept, and 46.80% with release 1.1's smaller cells |
 | Outline | fixed at the first RTL freeze | die 2008.36 x 1550.40 um (3,113,761 um2 against the locked 3,113,800), core 1988.12 x 1528.64 um |
 | Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design in CI |
 | Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes |
 | Static IR drop per rail, 6 mW per SRAM | 3% | 0.15% VPWR, 0.17% VGND (estimate: typical SRAM views) |
-| Hold buffers | under 8% of cell area | 0.54% |
+| Hold buffers | under 8% of cell area | 0.14% |
 | Cells outside the approved list | 0 | 0 in the synthesized, placed and routed netlists |
 | DRC and LVS | clean | clean (SRAMs as black boxes) |
 
-The clock reaches the core registers 5.83 ns after the `clk` pin at ss (3.18 ns at tt,
-2.04 ns at ff), with 0.76 ns of skew. The [integration notes](doc/integration.rst) give
-the arrivals at each corner and what makes them up. Every figure on a path through an
-SRAM, and the power and IR drop, rest on the SRAMs' typical-only views and are estimates.
+The clock reaches the core registers 4.18 ns after the `clk` pin at ss (2.31 ns at tt,
+1.50 ns at ff), with 0.47 ns of skew. The [integration notes](doc/integration.rst) give
+the arrivals at each corner. Every figure on a path through an SRAM, and the power and IR
+drop, rest on the SRAMs' typical-only views and are estimates.
 
 ### Size
 
 The plan counted 38,000 instances. The first synthesis (run r01) gave 82,671 cells, 49,765
 of them in the branch-metric unit, and the planned size was corrected to 83,000 from that
 report without cutting the function. The specification's ceiling, held in the locked
-limits, is 76,000 cells, twice the first plan. Synthesis now gives 83,782 cells, 48,956 of them in the branch-metric unit, 10% over
-the ceiling, so the target is missed and stands open in `signoff/pending` as
-`cell_ceiling`. Sign-off's size check passes at 1.5 times the ceiling. Synthesis settings
-that reach the ceiling (effort high: 75,252 cells) slow the paths and are not taken.
+limits, is 76,000 cells, twice the first plan. Release 1.0 missed it with 83,782. The
+correlators were then its slowest logic, and synthesis built their adders for speed. Read
+over two cycles, they take half the cells, and synthesis now gives 72,679 cells, 38,230 of
+them in the branch-metric unit (run r17).
 
 ### Open items
 
-- `cell_ceiling`: 83,782 synthesized cells against 76,000, as above.
+- Scan capture must run at the 25 MHz shift clock, or mask the 1,664 correlation flops,
+  because the correlators' two-cycle path gets one core cycle in capture (design review R17).
 - Three mutants in the clock-domain crossings survive the testbench, because they only
   reload stable values (see the testbench's known gaps).
 - Known limits of the design, given in the specification: a bit error rate of about
   1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB, and no
   explicit check on the spread of the path metrics over a long run.
 - The SRAM data, select and write-enable pins stay under the design's 0.75 ns transition
-  limit (0.58 ns worst at ss), since holding them to 0.2 ns did not close (run r14).
+  limit (0.61 ns worst at ss in run r18), since holding them to 0.2 ns did not close in
+  release 1.0 (run r14).
 
 ## Using the repository
 
