@@ -308,7 +308,7 @@ What is not signed off
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
 * The timing models are written in mode ``func`` only, and leave out exceptions with
-  ``-through`` or ``-to``. The read-back finds them up to 0.23 ns more pessimistic than
+  ``-through`` or ``-to``. The read-back finds them up to 0.16 ns more pessimistic than
   flat timing at ss, since the chip's 5% derate gets no common-path credit there.
 * The mode SDCs set the port budgets through a helper of the sign-off command.
   ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer

@@ -225,6 +225,16 @@ unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
      - 0 router, 0 DRC
      - 904,459
 
+   * - `r19`_ release 1.1: release sign-off and views
+     - dcc2015 built, 0449bb2 released
+     - whole sign-off with the release bars, views
+     - +0.727 (sign-off)
+     - 0.000
+     - +0.074 fast, +0.349 slow
+     - --
+     - 0 router, 0 DRC
+     - 904,459
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -243,3 +253,4 @@ unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
 .. _r16: r16_release_1_0.rst
 .. _r17: r17_bmu_area_breakdown.rst
 .. _r18: r18_release_1_1_layout.rst
+.. _r19: r19_release_1_1.rst

@@ -12,8 +12,8 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r18).
 
-**Release 1.1** is the layout of commit dcc2015, released from the commit that records its
-figures (run r19). It recovers the branch-metric unit's area without changing the function:
+**Release 1.1** is the layout of commit dcc2015, released from commit 0449bb2, which adds
+only documents, the recorded figures and the emptied pending list (run r19). It recovers the branch-metric unit's area without changing the function:
 the correlators now take two cycles from the front end's sample registers, synthesis gives
 72,679 cells against the ceiling of 76,000 (83,782 in release 1.0), and the layout closes
 in the same outline with a clock tree 1.6 ns shorter at ss. On a fresh clone with an empty
