@@ -1,24 +1,5 @@
 #!/usr/bin/env python3
-"""Break the branch-metric unit's synthesized cells down by function.
-
-Reads the flat synthesized netlist and the cell Liberty, and gives each cell of u_bmu to the
-function of the registers that its output reaches, tracing forward through combinational
-cells:
-
-  correlator multiples   combinational cells of the correlators whose inputs come from one
-                         sample register alone (the shared constant multiples)
-  correlator sums        the other combinational cells ahead of the correlation registers
-                         (index selection, negation, partial and combined sums)
-  tail-select crossbar   cells ahead of the selected-correlation registers
-  phase lookup           cells ahead of the phase registers
-  projection             cells ahead of the branch-metric registers
-  control                cells ahead of any other register of the unit
-  shared                 cells that reach registers of two or more of these groups
-  registers, clock gates by cell kind
-
-A cell of u_bmu that reaches no register is reported as unread; the counts must add up to the
-unit's total, or the script fails.
-"""
+"""Cells of the branch-metric unit by function"""
 import argparse
 import collections
 import re
@@ -64,6 +45,9 @@ def read_netlist(path):
     return cells
 
 
+# Each combinational cell counts for the registers that its output reaches. Correlator cells fed
+# by one sample register alone are the shared constant multiples, and a cell that reaches two or
+# more groups is counted as shared. The groups must add up to the unit's count.
 def register_group(name):
     if re.match(r"u_bmu\.corr_[iq]\[", name):
         return "correlator"
