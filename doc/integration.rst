@@ -303,6 +303,8 @@ Pins                        Limit     Worst
 What is not signed off
 ----------------------
 
+* The starting utilization is 46.80% against the requirements' 48%, because the outline of
+  the first RTL freeze is kept for the smaller release 1.1 netlist. It stands open.
 * Scan capture at the core period is not timed. The correlators' two-cycle path gets one
   cycle there (see Test).
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.

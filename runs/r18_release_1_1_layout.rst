@@ -164,3 +164,14 @@ the branch-metric unit (``phase_cos[2]`` to ``branch_metric[11]`` of unit 7, cod
 correlators no longer appear among the worst paths. The worst hold path is a scan input
 into the status snapshot, at +0.074 ns in the fast corner, 26 ps less than release 1.0's.
 The same three mutants in the clock-domain crossings survive.
+
+Starting utilization
+--------------------
+
+The CI dry run of this release failed the floorplan check: 46.80% of the free core enters
+placement against the target of 48% +- 1. The outline is kept from the first RTL freeze and
+the cells shrank, and the floorplan script reports that the netlist alone would ask for a
+core of 1973.86 x 1517.76 um. The miss is listed in ``signoff/pending`` as
+``start_utilization``, and the floorplan check now reports a listed miss as open (exit 0,
+verdict OPEN). It fails on the same placement without the row, and on release 1.0's
+placement (48.71%) with the row, since a listed item that passes must be removed.

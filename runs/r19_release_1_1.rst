@@ -68,3 +68,6 @@ Open, not run, or resting on estimates
 * The same three mutants in the clock-domain crossings survive as in release 1.0.
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * The timing models cover mode ``func`` only.
+* The CI dry run after the release found the starting utilization at 46.80% against 48%.
+  The outline is unchanged, so this holds for the released layout too. Later commits list
+  it in ``signoff/pending`` as ``start_utilization`` (run r18).

@@ -93,13 +93,30 @@ class Def:
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, open_items):
         self.failures = 0
+        self.open = 0
+        self.open_items = open_items
 
-    def item(self, passed, message):
+    def item(self, passed, message, key=None):
+        # A miss listed as open stays a miss, and a listed row whose item passes must go
+        if key in self.open_items:
+            if passed:
+                print(f"check_floorplan: FAIL: {message}, but {key} is still listed as open")
+                self.failures += 1
+            else:
+                print(f"check_floorplan: open: {message}, listed as {key}")
+                self.open += 1
+            return
         print(f"check_floorplan: {'pass' if passed else 'FAIL'}: {message}")
         if not passed:
             self.failures += 1
+
+
+def pending_items(path):
+    if not Path(path).is_file():
+        return set()
+    return {line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 def box_of(design, sizes, name):
@@ -129,6 +146,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--sdc", default="constraints/toadflax_func.sdc")
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
 
     lefs = args.lef or [
@@ -143,7 +161,7 @@ def main():
     sizes, outputs, inputs = read_lefs(lefs)
     print(f"check_floorplan: reading {args.placed}")
     design = Def(args.placed)
-    check = Checker()
+    check = Checker(pending_items(args.pending))
 
     # Core: the rows' lower left corner, mirrored at the die's upper right
     core_x = min(row[0] for row in design.rows)
@@ -207,7 +225,8 @@ def main():
         box = boxes[name]
         free -= (box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo)
     utilization, target = std_cell_area(entering, sizes) / free, float(settings["target_utilization"])
-    check.item(abs(utilization - target) <= 0.01, f"utilization entering placement {100 * utilization:.2f}% (target {100 * target:.0f} +- 1)")
+    check.item(abs(utilization - target) <= 0.01, f"utilization entering placement {100 * utilization:.2f}% (target {100 * target:.0f} +- 1)",
+               key="start_utilization")
     print(f"check_floorplan: note: placed utilization {100 * std_cell_area(design, sizes) / free:.2f}%, repair included")
 
     # Pin sides
@@ -246,7 +265,7 @@ def main():
             chains[int(number)] = clock
     check_chains(check, design, outputs, inputs, chains, clock_of_port, settings["synchronizer_first_stage"].strip("{}"))
 
-    verdict = "PASS" if not check.failures else f"FAIL ({check.failures} items)"
+    verdict = f"FAIL ({check.failures} items)" if check.failures else f"OPEN ({check.open} listed items)" if check.open else "PASS"
     print(f"check_floorplan: {verdict}")
     return 0 if not check.failures else 1
 

@@ -37,7 +37,7 @@ figure.
 | Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot (testbench run `test=workload`) |
 | Carrier loop latency | 56 cycles | 54 cycles (front-end unit testbench) |
 | Cells (specification's ceiling) | 76,000 | 72,679 synthesized |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006; 48.71% in release 1.0, whose outline is kept, and 46.80% with release 1.1's smaller cells |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3006; 46.80%: **missed** in the kept outline, see below (48.71% in release 1.0) |
 | Outline | fixed at the first RTL freeze | die 2008.36 x 1550.40 um (3,113,761 um2 against the locked 3,113,800), core 1988.12 x 1528.64 um |
 | Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design in CI |
 | Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes |
@@ -61,8 +61,15 @@ correlators were then its slowest logic, and synthesis built their adders for sp
 over two cycles, they take half the cells, and synthesis now gives 72,679 cells, 38,230 of
 them in the branch-metric unit (run r17).
 
+The outline stays that of the first RTL freeze, so the smaller cells fill less of it: 46.80%
+of the free core enters placement, against the requirements' 48% and the floorplan check's
+tolerance of 1 point. The netlist alone would ask for a core of 1973.86 x 1517.76 um. The
+miss stands open in `signoff/pending` as `start_utilization`, and the floorplan check in CI
+reports it as open rather than passing it.
+
 ### Open items
 
+- `start_utilization`: 46.80% entering placement against 48%, as above.
 - Scan capture must run at the 25 MHz shift clock, or mask the 1,664 correlation flops,
   because the correlators' two-cycle path gets one core cycle in capture (design review R17).
 - Three mutants in the clock-domain crossings survive the testbench, because they only
