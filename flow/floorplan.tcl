@@ -70,7 +70,7 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 # Hold the outline frozen with the RTL, and say how far the netlist's own figure lies from it
-set frozen_core {1988.12 1528.64}
+set frozen_core {1973.86 1517.76}
 puts [format "floorplan: the netlist asks for %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
   $core_width $core_height {*}$frozen_core]
 lassign $frozen_core core_width core_height
