@@ -38,7 +38,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLI
 
 .PHONY: all cells synth breakdown floorplan pdn scan place timing-place equivalence picture check-flow-fails \
         check-model check-units check-units-fails check-bench signoff-function signoff-early ci-flow signoff \
-        check-audit check-audit-fails check-floorplan check-floorplan-fails ci clean FORCE
+        check-audit check-audit-fails check-floorplan check-floorplan-fails check-spares check-spares-fails ci clean FORCE
 
 all: place
 
@@ -85,7 +85,13 @@ include tools/backend.mk
 # Hand-off views, read back as the chip will read them
 .PHONY: views check-views check-views-fails
 
-views: $(VIEWS)/reports/read_back.txt
+views: $(VIEWS)/reports/read_back.txt $(VIEWS)/$(TOP)_spares.csv
+
+# Spare-cell inventory of the final layout, written only if every planned spare is present, tied and unused
+$(VIEWS)/$(TOP)_spares.csv: $(LAYOUT)/final.def $(SPARE_PLAN) scripts/spare_inventory.py
+	mkdir -p $(VIEWS)/reports
+	$(SPARE_CHECK) $(LAYOUT)/final.def --out $@ > $(VIEWS)/reports/spares.txt || { cat $(VIEWS)/reports/spares.txt; exit 1; }
+	cat $(VIEWS)/reports/spares.txt
 
 # Sign-off's parasitics, on which each corner's timing model is written
 $(VIEWS)/$(TOP)_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef
@@ -174,6 +180,32 @@ $(LAYOUT)/place.png: $(LAYOUT)/4_place.def flow/picture.tcl
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl 2>&1 | tail -3
 	test -s $@
 
+# Spare cells against the plan of the spare stage
+SPARE_PLAN := $(LAYOUT)/reports/spare_plan.rpt
+SPARE_CHECK := python3 scripts/spare_inventory.py --plan $(SPARE_PLAN)
+SPARE_FAULTS := $(BUILD)/spare-faults
+
+check-spares: $(LAYOUT)/4_place.def
+	$(SPARE_CHECK) $(LAYOUT)/4_place.def
+
+# The check must reject a placed design with a spare removed and with a spare input wired into the logic
+check-spares-fails: $(LAYOUT)/4_place.def
+	python3 tests/faults/spare_faults.py $(LAYOUT)/4_place.def $(SPARE_FAULTS)
+	$(call expect_spare_fault,removed,is missing)
+	$(call expect_spare_fault,used,is not tied by its cluster's tie cell)
+	@echo "check-spares-fails: PASS, the spare check rejected both faulty designs"
+
+# Run the spare check on a faulty copy, which must fail with a given message: copy, message
+define expect_spare_fault
+	@if $(SPARE_CHECK) $(SPARE_FAULTS)/$(1).def > $(SPARE_FAULTS)/$(1).out 2>&1; then \
+	  echo "check-spares-fails: FAIL, the check passed the $(1) spare"; exit 1; \
+	elif ! grep -q "FAIL.*$(2)" $(SPARE_FAULTS)/$(1).out; then \
+	  tail -5 $(SPARE_FAULTS)/$(1).out; echo "check-spares-fails: FAIL, the $(1) spare failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 "FAIL.*$(2)" $(SPARE_FAULTS)/$(1).out; \
+	fi
+endef
+
 # Audit of the netlists against the approved list
 check-audit: cells $(SYNTH)/$(TOP).v $(LAYOUT)/4_place.def
 	python3 scripts/audit_cells.py $(SYNTH)/$(TOP).v --approved $(CELLS)/approved.txt
@@ -259,7 +291,8 @@ signoff-function:
 signoff-early: $(LAYOUT)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early -D build=$(BUILD)
 
-ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-flow-fails equivalence signoff-early
+ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-spares check-spares-fails \
+  check-flow-fails equivalence signoff-early
 
 # Everything from a clean checkout to GDS, then sign-off and the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end.

@@ -112,6 +112,31 @@ set sizing_path_count 60
 set sizing_rounds 4
 set tie_separation 2.0
 
+# Spare cells for later metal-only changes (flow/README.rst, "Spare cells")
+# A cluster holds what a typical change in this design takes: reset scan flops for a new
+# control or status bit, inverters and buffers, two-input gates, a multiplexer, an XOR and a
+# compound gate of each kind, with a tie cell whose low output holds every input. Clusters
+# stand on a grid of columns by rows over the core; a point within the snap distance of free
+# rows moves onto them, and a point farther inside a macro gets no cluster. Every register
+# must have a cluster within the reach.
+set spare_prefix spare
+set spare_cluster {
+  sky130_fd_sc_hd__sdfrtp_2 2
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__buf_2 2
+  sky130_fd_sc_hd__nand2_2 2
+  sky130_fd_sc_hd__nor2_2 2
+  sky130_fd_sc_hd__and2_2 1
+  sky130_fd_sc_hd__or2_2 1
+  sky130_fd_sc_hd__mux2_2 1
+  sky130_fd_sc_hd__xor2_1 1
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+}
+set spare_grid {12 8}
+set spare_snap 80.0
+set spare_reach 250.0
+
 # Read the kit, the SRAM views and the approved-cell restriction
 proc read_libraries {} {
   global tech_lef cell_lef slow_lib sram_libs sram_lefs dont_use build
@@ -653,6 +678,28 @@ proc pull_in_launches {target path_count rounds parasitics} {
     }
   }
   return $pulled
+}
+
+# Centre of an instance in microns
+proc centre {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
+}
+
+# Net on a port, made if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    stop_flow "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
 }
 
 # Layer values of the open flow, and the wire estimates before routing

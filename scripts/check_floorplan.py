@@ -263,14 +263,15 @@ def main():
     for clock, numbers in zip(*[iter(tcl_words(settings["scan_chains"]))] * 2):
         for number in tcl_words(numbers.strip("{}")):
             chains[int(number)] = clock
-    check_chains(check, design, outputs, inputs, chains, clock_of_port, settings["synchronizer_first_stage"].strip("{}"))
+    check_chains(check, design, outputs, inputs, chains, clock_of_port, settings["synchronizer_first_stage"].strip("{}"),
+                 settings["spare_prefix"] + "_")
 
     verdict = f"FAIL ({check.failures} items)" if check.failures else f"OPEN ({check.open} listed items)" if check.open else "PASS"
     print(f"check_floorplan: {verdict}")
     return 0 if not check.failures else 1
 
 
-def check_chains(check, design, outputs, inputs, chains, clock_of_port, first_stage):
+def check_chains(check, design, outputs, inputs, chains, clock_of_port, first_stage, spare_prefix):
     """Trace each chain from scan_in to scan_out through buffers, and each flop's clock back to its port."""
     by_pin = {}
     for net, connections in design.nets.items():
@@ -326,7 +327,10 @@ def check_chains(check, design, outputs, inputs, chains, clock_of_port, first_st
                         found += next_flops(by_pin[(instance, output)], seen)
         return found
 
-    scan_flops = {name for name, master in masters.items() if "SCD" in inputs.get(master, ())}
+    # Spare flops stand outside the chains, with their scan inputs tied like the rest of their pins
+    all_scan_flops = {name for name, master in masters.items() if "SCD" in inputs.get(master, ())}
+    spares = {name for name in all_scan_flops if name.startswith(spare_prefix)}
+    scan_flops = all_scan_flops - spares
     stitched, chained = 0, set()
     for number, clock in sorted(chains.items()):
         start = by_pin.get(("PIN", f"scan_in[{number}]"))
@@ -350,6 +354,7 @@ def check_chains(check, design, outputs, inputs, chains, clock_of_port, first_st
         check.item(set(domains) == {clock}, f"chain {number} stays in {clock} ({dict(domains)})")
         check.item(not fnmatch.fnmatchcase(flops[-1], first_stage), f"chain {number} ends on {flops[-1]}, no synchronizer first stage")
     left = scan_flops - chained
+    check.item(not spares & chained, f"{len(spares)} spare scan flops, {len(spares & chained)} of them on a chain")
     check.item(stitched == len(chains) and not left, f"{stitched} of {len(chains)} chains stitched, {len(left)} scan flops outside them")
 
 

@@ -13,6 +13,8 @@ CHAINS = 9
 APB_CHAIN = 8
 CLOCK_PORTS = {"core_clk": "clk", "apb_clk": "apb_clk"}
 TESTBENCH = "scan_shift_tb"
+# Spare cells stand outside the chains (spare_prefix in flow/settings.tcl)
+SPARE_PREFIX = "spare_"
 
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|probec?_p)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
@@ -224,8 +226,9 @@ def main():
     print(f"scan_shift: reading {args.netlist}")
     netlist = Netlist(args.netlist)
     expected = read_expected(args.expected)
-    flops = netlist.flops()
-    print(f"scan_shift: {len(flops)} scan flops, {len(netlist.gates())} clock gates")
+    flops = [flop for flop in netlist.flops() if not plain(flop).startswith(SPARE_PREFIX)]
+    spares = [flop for flop in netlist.flops() if plain(flop).startswith(SPARE_PREFIX)]
+    print(f"scan_shift: {len(flops)} scan flops, {len(netlist.gates())} clock gates, {len(spares)} spare flops off the chains")
     owner = {}
     traces = {}
     problems = {chain: [] for chain in range(CHAINS)}
@@ -254,6 +257,9 @@ def main():
 
     # Flops on no chain, and scan enables that do not come from scan_en
     structure = []
+    chained_spares = [flop for flop in spares if flop in owner]
+    if chained_spares:
+        structure.append(f"{len(chained_spares)} spare flops on a chain, such as {plain(chained_spares[0])}")
     stranded = [flop for flop in flops if flop not in owner]
     if stranded:
         structure.append(f"{len(stranded)} scan flops on no chain, such as {plain(stranded[0])}")
