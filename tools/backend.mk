@@ -44,11 +44,12 @@ $(LAYOUT)/final.gds $(LAYOUT)/final.png &: flow/gds.py $(LAYOUT)/final.def $(SRA
 	  -rd map=$(LAYER_MAP) -rd picture=$(LAYOUT)/final.png -rd layer_properties=$(LAYER_PROPERTIES),$(LAYOUT)/gds.log,^gds)
 	test -s $(LAYOUT)/final.gds
 
-# Everything to GDS, with the cell audit and the hold-buffer share
+# Everything to GDS, with the cell audit, the hold-buffer share and the spare check
 final: cells $(LAYOUT)/final.gds
 	python3 scripts/audit_cells.py $(LAYOUT)/final.v --approved $(CELLS)/approved.txt
 	python3 scripts/audit_cells.py $(LAYOUT)/final.def --approved $(CELLS)/approved.txt
 	python3 scripts/hold_share.py $(LAYOUT)/final.def
+	python3 scripts/spare_inventory.py --plan $(LAYOUT)/reports/spare_plan.rpt $(LAYOUT)/final.def
 
 # Hand-off views: the timing model of each corner in a session of its own, then the abstract
 # and the netlist with supplies

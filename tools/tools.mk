@@ -32,8 +32,14 @@ $(LAYOUT)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT)/1_floorplan.odb
 $(LAYOUT)/3_scan.odb: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT)/2_pdn.odb
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/scan.tcl,$(LAYOUT)/scan.log,^(scan|FLOW))
 
-$(LAYOUT)/4_place.def: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/3_scan.odb
-	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(LAYOUT)/place.log,^(place|FLOW)|GPL-1014|RSZ-00)
+$(LAYOUT)/4_1_global.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT)/3_scan.odb
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/global_place.tcl,$(LAYOUT)/global_place.log,^(place|FLOW)|GPL-1014)
+
+$(LAYOUT)/4_2_spares.odb $(LAYOUT)/reports/spare_plan.rpt &: flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT)/4_1_global.odb
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/spares.tcl,$(LAYOUT)/spares.log,^(spares|FLOW))
+
+$(LAYOUT)/4_place.def: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/4_2_spares.odb
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(LAYOUT)/place.log,^(place|FLOW)|RSZ-00)
 
 $(LAYOUT)/reports/wns.rpt: flow/timing.tcl $(LAYOUT_COMMON) $(LAYOUT)/4_place.def
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/timing.tcl,$(LAYOUT)/timing.log,^(timing|FLOW))
