@@ -5,7 +5,7 @@ source flow/measure.tcl
 
 # Both corners, each with the SRAMs' typical views
 define_corners slow fast
-read_db $build/6_eco.odb
+read_db $build/6_load.odb
 set fast_lib $cell_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
   read_liberty -corner $corner $lib

@@ -38,18 +38,44 @@ if {![info exists allow_congestion]} {
 global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 
 # Repair timing on the global routes
-# Slew is repaired with a margin, because the extracted wires of some nets come out heavier.
+# Slew is mended with a margin, because the extracted wires of some nets come out heavier: the
+# drivers of the nets over the limit less the margin are upsized, and only the nets that are
+# then still over a limit itself get buffers. In the crowded rows the global routes detour
+# some nets, and buffers put along such a detour are routed round the congestion again: with
+# buffers for the whole margin one branch-metric net of 0.2 pF became five buffers and 0.8 pF,
+# and the worst setup went from -0.216 to -2.195 ns, where sizing alone left it at -0.216 ns
+# with 12 pins over the limit (run r20).
 set route_slew_margin 20
+set source [open $sdc_file]
+if {![regexp -line {^\s*set_max_transition\s+([\d.]+)\s+\[current_design\]} [read $source] -> slew_limit]} {
+  stop_flow "no set_max_transition on the design in $sdc_file"
+}
+close $source
 estimate_parasitics -global_routing
 with_output_to_variable slack {report_wns -digits 3}
 puts "route: global routes, [string trim $slack]"
 global_route -start_incremental
+set_max_transition [expr {$slew_limit * (100 - $route_slew_margin) / 100.0}] [current_design]
 without_straps {
   estimate_parasitics -global_routing
-  repair_design -slew_margin $route_slew_margin
+  puts "route: [size_slew_drivers 3] drivers upsized for slew with the margin"
+}
+set_max_transition $slew_limit [current_design]
+without_straps {
+  estimate_parasitics -global_routing
+  set over [limit_nets]
+  set held [hold_nets_except $over]
+  repair_design
+  release_nets $held
 }
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+with_output_to_variable slack {report_wns -digits 3}
+puts "route: [llength $over] nets over a limit repaired, [string trim $slack]"
+# Setup repair changes a few cells at a time, each timed. Sized all together, 6,600 to 8,900
+# cells changed, most on paths that met, and the incremental global route then led their nets
+# round the congestion and lost 0.5 to 1.3 ns (run r20).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -few_cells
 puts "route: [buffer_bare_ports $buffer_cell] ports buffered again after the repair"
 puts "route: [pull_in_launches $route_setup_margin $sizing_path_count 3 -global_routing] registers pulled in"
 puts "route: [size_worst_paths $route_setup_margin $sizing_path_count $sizing_rounds] cells upsized on the worst paths"

@@ -473,6 +473,42 @@ proc split_slow_nets {buffer} {
   return $split
 }
 
+# Nets over a slew, capacitance or fanout limit, by name
+proc limit_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  dict keys $nets
+}
+
+# Hold every signal net but the named ones from the repairs, and return those held
+proc hold_nets_except {names} {
+  set free [dict create]
+  foreach name $names {
+    dict set free $name 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $free [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Register and macro clock pins over a slew at the slow corner, as a dictionary of their nets
 proc slow_clock_pins {limit} {
   set over [dict create]
