@@ -13,11 +13,12 @@ SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
-.PHONY: cts route eco finish gds final
+.PHONY: cts route eco eco-load finish gds final
 
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
 eco: $(LAYOUT)/6_eco.odb
+eco-load: $(LAYOUT)/6_load.odb
 finish: $(LAYOUT)/7_final.odb
 gds: $(LAYOUT)/final.gds
 
@@ -33,8 +34,12 @@ $(LAYOUT)/6_route.odb: flow/route.tcl $(BACKEND_COMMON) $(LAYOUT)/5_cts.odb
 $(LAYOUT)/6_eco.odb: flow/eco.tcl $(BACKEND_COMMON) $(LAYOUT)/6_route.odb
 	$(call logged,$(BACKEND_ENV) $(LAYPNR) -exit flow/eco.tcl,$(LAYOUT)/eco.log,^(eco|FLOW)|DRT-0199)
 
+# Buffers for the drivers over their capacitance limit, on the routed design
+$(LAYOUT)/6_load.odb: flow/eco_load.tcl $(BACKEND_COMMON) $(LAYOUT)/6_eco.odb
+	$(call logged,$(BACKEND_ENV) $(LAYPNR) -exit flow/eco_load.tcl,$(LAYOUT)/eco_load.log,^(eco_load|FLOW))
+
 # Fill, checks, final DEF and netlist, extracted timing
-$(LAYOUT)/7_final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT)/6_eco.odb
+$(LAYOUT)/7_final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: flow/finish.tcl $(BACKEND_COMMON) $(LAYOUT)/6_load.odb
 	$(call logged,$(BACKEND_ENV) $(LAYPNR) -exit flow/finish.tcl,$(LAYOUT)/finish.log,^(finish|clock_report|FLOW)|wns|tns)
 
 # GDS from the final DEF with the drawn cells and SRAMs, and its picture
