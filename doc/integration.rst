@@ -5,6 +5,12 @@ Toadflax-DEMOD is delivered as a hard block for the ground receiver chip, one pe
 between the digital down-converter (west) and the LDPC decoder (east). This page is
 for you if you place the block, close timing to it, or connect its test ports.
 
+These notes give release 1.2: the layout of commit a35e313, released from the commit tagged
+``release-1.2``, signed off from an empty build folder (run r21). The previous release, 1.1,
+is the layout of commit dcc2015, released from commit 0449bb2. Release 1.2 has the same
+netlist function, ports and pin sides as 1.1, a smaller outline with new pin positions
+(Placement and pins), and spare cells for changes in the metal layers alone (Spare cells).
+
 Views
 -----
 
@@ -33,6 +39,9 @@ SDC                    ``toadflax_demod_func.sdc``,              constraints by 
 SDC as timed           ``toadflax_demod_func_flat.sdc``          the function constraints as the timer
                                                                  holds them, with the budgets on
                                                                  reference clock pins
+Spare inventory        ``toadflax_demod_spares.csv``             every spare cell: instance, cell,
+                                                                 lower-left corner in um, orientation,
+                                                                 cluster
 Reports                ``reports/``                              sign-off figures, cell audits and the
                                                                  read-back's figures
 =====================  ========================================  ==========================================
@@ -107,66 +116,74 @@ it for the routed netlist and the final DEF to ``reports/cells_final_v.txt`` and
 ==========  =========  ==========================================================
 Kind        Instances  Cells
 ==========  =========  ==========================================================
-tap         20,396     ``tapvpwrvgnd_1``
-tie         190        ``conb_1``
-fill        22,433     ``fill_*``
-decap       51,460     ``decap_*``
-clock       4,327      clock buffers and inverters, clock gates and their copies
-hold/delay  81         ``dlygate4sd3_1``
-antenna     330        ``diode_2``, 194 of them beside the SRAM inputs
-scan flop   7,912      ``sdf*``, ``sedf*``
-buffer      26,714     ``buf_*``, ``inv_*``
-logic       56,853     every other approved cell
+tap         19,604     ``tapvpwrvgnd_1``
+tie         249        ``conb_1``, 59 of them the spare clusters' tie cells
+fill        24,063     ``fill_*``
+decap       49,054     ``decap_*``
+clock       4,239      clock buffers and inverters, clock gates and their copies
+hold/delay  56         ``dlygate4sd3_1``
+antenna     365        ``diode_2``, 196 of them beside the SRAM inputs
+scan flop   8,030      ``sdf*``, ``sedf*``: 7,912 on the chains and 118 spares
+buffer      25,635     ``buf_*``, ``inv_*``, 236 of them spares
+logic       57,414     every other approved cell, 590 of them spares
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of run r18, which has 190,702 instances and none outside the
+The table gives the final DEF of run r21, which has 188,715 instances and none outside the
 list.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 2008.36 x 1550.40 um (aspect 1.3:1), wider than tall, drawn in
+The block is a rectangle of 1994.10 x 1539.52 um (aspect 1.3:1), wider than tall, drawn in
 orientation R0 with its origin at the lower-left corner. The core is inset by about 10 um
 on every side, and the six SRAMs stand in two rows of three along the north part of the
 core. Signals use met1 to met4 only, and the LEF blocks those layers over the whole block.
 You can route over the block on met5 between the block's own met5 supply straps.
 
+Release 1.2 changed the outline and the pin positions; the pin sides did not change. Releases
+1.0 and 1.1 were 2008.36 x 1550.40 um. The pins are placed by the same rules on the new
+edges, so most ports moved by a few to some tens of microns, and some further:
+``s_axis_tvalid`` and ``s_axis_tready`` now stand near 75 um from the south on the west
+edge (351 and 374 um in release 1.1), ``test_mode`` and ``apb_rst_n`` near 336 um on the
+south edge (483 and 487 um), and ``scan_out`` between 1,184 and 1,203 um (687 to 1,203 um).
+Take every position from the table or from the LEF.
+
 The sample port is on the west edge, the bit port on the east edge, and the APB port,
 interrupt, clocks, resets and scan ports on the south edge. Each pin is a met2 shape of
 0.14 x 0.49 um on the south edge, or a met3 shape of 0.80 x 0.30 um on the west and east
 edges, placed at the die's edge. The APB port and the interrupt lie between about 110 and
-530 um from the west, and ``clk`` and ``rst_n`` near 808 um. The table gives the span of each
+600 um from the west, and ``clk`` and ``rst_n`` near 801 um. The table gives the span of each
 port along its edge, from the die's lower-left corner, as ``scripts/pin_table.py`` reads it
-from the final DEF of run r18.
+from the final DEF of run r21.
 
-=================  ====  =========  =====  =====  =================
+=================  ====  =========  =====  =====  ==================
 Port               Bits  Direction  Side   Layer  Position (um)
-=================  ====  =========  =====  =====  =================
-``s_axis_tdata``   32    input      west   met3   20.74 to 608.26
-``s_axis_tvalid``  1     input      west   met3   351.22
-``s_axis_tready``  1     output     west   met3   373.66
-``scan_in``        9     input      south  met2   20.47 to 1952.47
-``apb_pwdata``     32    input      south  met2   110.17 to 480.47
-``irq``            1     output     south  met2   349.37
-``apb_pwrite``     1     input      south  met2   351.67
-``apb_clk``        1     input      south  met2   381.57
-``apb_prdata``     32    output     south  met2   383.87 to 526.47
-``apb_paddr``      12    input      south  met2   397.67 to 422.97
-``apb_pslverr``    1     output     south  met2   425.27
-``apb_psel``       1     input      south  met2   427.57
-``apb_penable``    1     input      south  met2   443.67
-``apb_pready``     1     output     south  met2   452.87
-``test_mode``      1     input      south  met2   482.77
-``apb_rst_n``      1     input      south  met2   487.37
-``scan_en``        1     input      south  met2   494.27
-``scan_out``       9     output     south  met2   687.47 to 1202.67
-``rst_n``          1     input      south  met2   807.07
-``clk``            1     input      south  met2   809.37
-``bit_valid``      1     output     east   met3   514.42
-``bit_data``       16    output     east   met3   516.46 to 549.10
-``bit_ready``      1     input      east   met3   526.66
-=================  ====  =========  =====  =====  =================
+=================  ====  =========  =====  =====  ==================
+``s_axis_tdata``   32    input      west   met3   20.74 to 593.98
+``s_axis_tready``  1     output     west   met3   73.78
+``s_axis_tvalid``  1     input      west   met3   75.82
+``scan_in``        9     input      south  met2   20.47 to 1970.87
+``apb_pwdata``     32    input      south  met2   110.17 to 600.07
+``irq``            1     output     south  met2   333.27
+``apb_rst_n``      1     input      south  met2   335.57
+``test_mode``      1     input      south  met2   337.87
+``apb_pwrite``     1     input      south  met2   340.17
+``apb_clk``        1     input      south  met2   367.77
+``apb_pslverr``    1     output     south  met2   372.37
+``apb_psel``       1     input      south  met2   374.67
+``apb_pready``     1     output     south  met2   376.97
+``apb_prdata``     32    output     south  met2   379.27 to 510.37
+``apb_penable``    1     input      south  met2   393.07
+``apb_paddr``      12    input      south  met2   395.37 to 420.67
+``scan_en``        1     input      south  met2   508.07
+``rst_n``          1     input      south  met2   800.17
+``clk``            1     input      south  met2   802.47
+``scan_out``       9     output     south  met2   1184.27 to 1202.67
+``bit_valid``      1     output     east   met3   502.18
+``bit_ready``      1     input      east   met3   504.22
+``bit_data``       16    output     east   met3   506.26 to 536.86
+=================  ====  =========  =====  =====  ==================
 
 Power
 -----
@@ -179,13 +196,13 @@ SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
 of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
-the following in run r18, so the chip grid may drop 2.8% at the straps:
+the following in run r21, so the chip grid may drop 2.8% at the straps:
 
 ======  ===========  =======
 Rail    Worst drop   Share
 ======  ===========  =======
-VPWR    2.72 mV      0.15%
-VGND    2.97 mV      0.17%
+VPWR    2.60 mV      0.14%
+VGND    2.86 mV      0.16%
 ======  ===========  =======
 
 These drops and the block's 127 mW at the typical corner are estimates, because the SRAMs'
@@ -197,23 +214,24 @@ Clocks and resets
 ``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
 assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
 5% derate on cells and wires. The block's clock trees give these arrivals at the register
-clock pins in run r18 (ns, from the clock pin, derates included):
+clock pins in run r21 (ns, from the clock pin, derates included):
 
 =========  ==============  =====  =====  =====  =====
 Clock      Corner          Min    Mean   Max    Skew
 =========  ==============  =====  =====  =====  =====
-core_clk   ss_100C_1v60    3.934  4.184  4.405  0.471
-core_clk   tt_025C_1v80    2.164  2.312  2.426  0.261
-core_clk   ff_n40C_1v95    1.416  1.504  1.567  0.150
-apb_clk    ss_100C_1v60    1.497  1.534  1.557  0.060
-apb_clk    tt_025C_1v80    0.803  0.827  0.836  0.033
-apb_clk    ff_n40C_1v95    0.523  0.547  0.555  0.033
+core_clk   ss_100C_1v60    3.870  4.006  4.261  0.392
+core_clk   tt_025C_1v80    2.111  2.216  2.360  0.249
+core_clk   ff_n40C_1v95    1.359  1.433  1.521  0.162
+apb_clk    ss_100C_1v60    1.603  1.624  1.701  0.098
+apb_clk    tt_025C_1v80    0.865  0.877  0.915  0.050
+apb_clk    ff_n40C_1v95    0.567  0.576  0.602  0.035
 =========  ==============  =====  =====  =====  =====
 
 Of the 7,646 registers of the core tree 97% sit behind clock gates, and every branch is
 balanced to the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
 came out at 5.83 ns mean at ss with 0.76 ns of skew (run r15). Release 1.1 drops the bound,
-which its smaller branch-metric unit allows (run r18). The skew above the tree's own 0.3 ns
+which its smaller branch-metric unit allows (run r18), and release 1.2 builds it with the same
+settings (run r21); the spare flops have their clock tied low and are no sinks of it. The skew above the tree's own 0.3 ns
 comes from capture registers that the layout's last step clocks later on purpose, and from
 the tree's useful skew. Balance your own clock tree to the mean arrival at the corner you close at, because
 the port budgets count from it.
@@ -286,25 +304,44 @@ input transition of 0.04 ns. Every setup, hold and access figure through an SRAM
 slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
 and is an estimate until the memories are characterized. The layout holds the address and
 mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
-transitions at the slow corner in run r18, over the six macros (``reports/sram_pins.txt``
+transitions at the slow corner in run r21, over the six macros (``reports/sram_pins.txt``
 in the views gives each macro):
 
 ==========================  ========  ===========
 Pins                        Limit     Worst
 ==========================  ========  ===========
-``addr0``                   0.2 ns    0.142 ns
+``addr0``                   0.2 ns    0.128 ns
 ``wmask0``                  0.2 ns    0.001 ns
-``din0``                    0.75 ns   0.606 ns
-``csb0``                    0.75 ns   0.434 ns
-``web0``                    0.75 ns   0.335 ns
-``clk0``                    0.75 ns   0.102 ns
+``din0``                    0.75 ns   0.605 ns
+``csb0``                    0.75 ns   0.408 ns
+``web0``                    0.75 ns   0.442 ns
+``clk0``                    0.75 ns   0.104 ns
 ==========================  ========  ===========
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 1,003 spare cells in 59 clusters, so that a later change
+of function can be made in the metal layers alone. Each cluster holds two ``sdfrtp_2``, two
+each of ``inv_2``, ``buf_2``, ``nand2_2`` and ``nor2_2``, one each of ``and2_2``,
+``or2_2``, ``mux2_2``, ``xor2_1``, ``a21oi_1`` and ``o21ai_1``, and a ``conb_1`` tie cell, on
+two rows. The clusters stand on a 12 x 8 grid over the core, off the macros and their halos,
+and every register of the block lies within 250 um of one (186 um at most in this layout).
+A drive-2 spare reaches that far without a repeater at the design's 0.75 ns slew limit.
+
+Every input of a cluster, the flops' clock, reset, scan and data pins included, is tied to
+the tie cell's ``LO`` output on the net ``spare_cCOLUMN_rROW_tie_lo``, and every output is
+open; the tie cell's ``HI`` output is free too. A spare flop therefore sits in reset with
+its clock low, and is on no scan chain. To use a spare, take its pins off the tie net and
+wire them to the logic; a flop also needs its ``CLK`` on the clock net of the registers
+around it and ``SCE`` on ``scan_en`` or tied low. ``toadflax_demod_spares.csv`` lists every
+spare with its place, and ``make views`` writes it only after
+``scripts/spare_inventory.py`` has found every planned spare present, fixed where it was
+planned, tied and unused. The cells are named ``spare_cCOLUMN_rROW_CELL_N``.
 
 What is not signed off
 ----------------------
 
-* The starting utilization is 46.80% against the requirements' 48%, because the outline of
-  the first RTL freeze is kept for the smaller release 1.1 netlist. It stands open.
 * Scan capture at the core period is not timed. The correlators' two-cycle path gets one
   cycle there (see Test).
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.

@@ -461,19 +461,34 @@ and the lower row at least 60 um below it. The logic band south of the macros is
 600 um tall.
 
 The outline was frozen with the RTL at commit 477e78b. The RTL changed once more, for the
-reset crossings and the timing NCO's adders, inside the same outline:
-
-=======  ============  ============  ============
-Outline  Width (um)    Height (um)   Area (mm2)
-=======  ============  ============  ============
-die      2008.36       1550.40       3.1138
-core     1988.12       1528.64       3.0391
-=======  ============  ============  ============
+reset crossings and the timing NCO's adders, inside the same outline, which releases 1.0
+and 1.1 kept.
 
 A later RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit. Release 1.1 changed the branch-metric unit for the size ceiling, inside
 the same outline. Synthesis then gives 72,679 cells without the SRAMs (83,782 in release
-1.0), of which ``u_bmu`` has 38,230 (run r17). The RTL froze again at commit 87517df.
+1.0), of which ``u_bmu`` has 38,230 (run r17). The RTL froze again at commit 87517df, and
+with that netlist the kept outline left 46.80% entering placement. Release 1.2 therefore
+freezes the outline that the same floorplan script solves for release 1.1's netlist
+(649,126 um2 of cells, 57,520 um2 of scan increase, 24,529 um2 of taps, 48.06% of a free
+core of 1,521,250 um2), with the macros, channels, strips and pins placed by the same rules
+(run r20):
+
+=======  ============  ============  ============  =========================
+Outline  Width (um)    Height (um)   Area (mm2)    Releases
+=======  ============  ============  ============  =========================
+die      1994.10       1539.52       3.0700        1.2
+core     1973.86       1517.76       2.9959        1.2
+die      2008.36       1550.40       3.1138        1.0 and 1.1
+core     1988.12       1528.64       3.0391        1.0 and 1.1
+=======  ============  ============  ============  =========================
+
+From release 1.2 the layout carries spare cells for later changes in the metal layers alone:
+59 clusters of 17 approved cells each (two ``sdfrtp_2``, inverters, buffers, two-input
+gates, a 2:1 mux, an XOR, an AOI and an OAI gate, and a tie cell), 1,003 cells and
+9,154 um2, on a regular grid over the standard-cell area, with every register within 250 um
+of a cluster. They enter after global placement, so the 48% above leaves them out; with them
+48.67% of the free core is taken. The Layout flow document (Spare cells) gives the plan.
 
 The met5 supply straps stand 180 um apart. The lowest SRAM is 397.5 um tall and its own
 supply stripes end about 5 um inside its edges, so any pitch under 194 um puts two straps

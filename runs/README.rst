@@ -7,10 +7,13 @@ uncertainty). Area is the standard-cell area in um2, without the six SRAMs
 (1,357,050 um2). A record of each run stands beside this table.
 
 The RTL was frozen after run r05, at commit 477e78b, with a core of 1988.12 x 1528.64 um
-and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1). The outline has
-not moved since. The RTL changed again before run r08, for the reset crossings and the
-timing NCO's adders (design review R12, run r07), and for release 1.1 in the branch-metric
-unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
+and a die of 2008.36 x 1550.40 um (48.10% starting utilization at 1.3:1). The RTL changed
+again before run r08, for the reset crossings and the timing NCO's adders (design review
+R12, run r07), and for release 1.1 in the branch-metric unit alone (design review R14 to
+R18, run r17), frozen again at commit 87517df. Releases 1.0 and 1.1 kept the first outline.
+Release 1.2 freezes the outline that the floorplan script solves for the netlist of
+87517df: a core of 1973.86 x 1517.76 um and a die of 1994.10 x 1539.52 um (48.06%, run
+r20).
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +238,25 @@ unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
      - 0 router, 0 DRC
      - 904,459
 
+   * - `r20`_ the 48% outline and the spare cells, five trials (t5 shown)
+     - ba26452
+     - GDS, sign-off of slack, electrical and layout checks
+     - +0.073 (flow), 0 slew pins
+     - 0.000
+     - +0.094
+     - 2,500 after repair (t2: 30,157)
+     - 0 router
+     - 889,552
+   * - `r21`_ release 1.2: sign-off from an empty build, release bars, views
+     - a35e313 built, release-1.2 released
+     - whole sign-off with the release bars, views
+     - +0.275 (sign-off)
+     - 0.000
+     - +0.094 fast, +0.371 slow
+     - --
+     - 0 router, 0 DRC
+     - 889,563
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -254,3 +276,5 @@ unit alone (design review R14 to R18, run r17), frozen again at commit 87517df.
 .. _r17: r17_bmu_area_breakdown.rst
 .. _r18: r18_release_1_1_layout.rst
 .. _r19: r19_release_1_1.rst
+.. _r20: r20_outline_and_spares.rst
+.. _r21: r21_release_1_2.rst
