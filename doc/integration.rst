@@ -347,8 +347,9 @@ What is not signed off
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
 * The timing models are written in mode ``func`` only, and leave out exceptions with
-  ``-through`` or ``-to``. The read-back finds them up to 0.16 ns more pessimistic than
-  flat timing at ss, since the chip's 5% derate gets no common-path credit there.
+  ``-through`` or ``-to``. The read-back finds them from 0.141 ns more pessimistic than
+  flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.016 ns
+  more optimistic at one port (run r21).
 * The mode SDCs set the port budgets through a helper of the sign-off command.
   ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer
   read them, with reference clock pins in place of the helper.

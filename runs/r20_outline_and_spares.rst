@@ -33,7 +33,12 @@ rows                           cut around the same halos and strips, 20 um piece
 Macro positions are the lower-left corners of the lower and upper macro in um. Every macro
 moved 13.8 um down (two steps of the 6.9 um grid of their top edges), column B 7.4 um and
 column C 14.3 um west. The logic band under the macros lost 13.8 um of height and the die
-14.3 um of width; the pins keep their sides and their fractions of the edges.
+14.3 um of width; the pins keep their sides, and the groups held to spans keep their
+fractions of the south edge. The pin placer put several ports elsewhere on their edges:
+``s_axis_tvalid`` and ``s_axis_tready`` from 351 and 374 um to near 75 um on the west edge,
+``test_mode`` and ``apb_rst_n`` from 483 and 487 um to near 336 um, and ``scan_out`` from
+687 to 1,203 um to 1,184 to 1,203 um on the south edge (``scripts/pin_table.py`` on the
+final DEFs of runs r18 and r21).
 
 The placer may not use the soft-blocked channels (398,200 um2), so it gets 1,116,400 um2
 for the 706,699 um2 of cells entering placement: 63.3%, over the set density of 0.62, which

@@ -10,7 +10,7 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r20).
+The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r21).
 
 **Release 1.2** is the layout of commit a35e313, released from the commit tagged `release-1.2`, which
 adds only documents and the recorded figures (run r21). It is release 1.1's netlist in its
