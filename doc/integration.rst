@@ -5,8 +5,8 @@ Toadflax-DEMOD is delivered as a hard block for the ground receiver chip, one pe
 between the digital down-converter (west) and the LDPC decoder (east). This page is
 for you if you place the block, close timing to it, or connect its test ports.
 
-These notes give release 1.2: the layout of commit a35e313, released from the commit tagged
-``release-1.2``, signed off from an empty build folder (run r21). The previous release, 1.1,
+These notes give release 1.2: the layout of commit a35e313, released from commit 45d0720 (tag
+``release-1.2``), signed off from an empty build folder (run r21). The previous release, 1.1,
 is the layout of commit dcc2015, released from commit 0449bb2. Release 1.2 has the same
 netlist function, ports and pin sides as 1.1, a smaller outline with new pin positions
 (Placement and pins), and spare cells for changes in the metal layers alone (Spare cells).

@@ -12,7 +12,7 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r21).
 
-**Release 1.2** is the layout of commit a35e313, released from the commit tagged `release-1.2`, which
+**Release 1.2** is the layout of commit a35e313, released from commit 45d0720 (tag `release-1.2`), which
 adds only documents and the recorded figures (run r21). It is release 1.1's netlist in its
 own outline: the floorplan script's solution for that netlist, with 48.06% of the free core
 entering placement, a die of 1994.10 x 1539.52 um in place of 2008.36 x 1550.40 um, and the
