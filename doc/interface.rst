@@ -115,3 +115,35 @@ so the fields of one read always belong to one snapshot.
 
 IRQ_STATUS bits are set by core events and cleared by writing 1. A set and a clear in
 the same APB cycle leave the bit set.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds one status bit and marks the change in the identifier. Release 1.2
+reads as the table above.
+
+======  ======  ============  ==============================================================
+Offset  Name    Reset         Change
+======  ======  ============  ==============================================================
+0x000   ID      0x54460101    the low byte is the revision of the metal layers, 0x01
+0x020   STATUS  0x00000000    [1] waiting for samples, added; [0] unchanged
+======  ======  ============  ==============================================================
+
+STATUS[1] reads 1 when the last symbol slot that the core decided was lost because the
+input stage could not supply it, after the first symbol started. That is a slot that
+STALL_COUNT counts, decided while the input stage was not ready, whether or not the
+output was also held. It reads 0 otherwise, and 0 after a core reset exactly as the other
+status fields do. It is part of the status snapshot, so STATUS[1], STATUS[0] and the
+other status registers of one read still belong to one snapshot.
+
+At symbol rates below the maximum of 19.5 Msym/s the core waits for samples between
+symbols, so in ordinary operation every such slot sets STATUS[1] and raises
+STALL_COUNT. Read STATUS[1] as a sign that the core runs ahead of the input, not as a
+fault.
+
+STATUS reads 0x3 only when the running slot whose decision write raises the output hold
+also leaves the input FIFO with fewer samples than the next slot needs. This happens
+when the sample stream stops within one or two samples of that slot. If the input stops
+first, no decision is written and STATUS reads 0x2. If ``bit_ready`` falls first, the
+FIFO keeps filling and STATUS reads 0x1. Once set, both bits stay set until the samples
+or ``bit_ready`` return.

@@ -539,3 +539,37 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 with both clocks at 25 MHz. There are nine scan chains, 0 to 7 in ``core_clk`` and 8 in
 ``apb_clk``. Clock gates are sdlclkp cells in the ``clock_gate`` wrapper with
 ``scan_en`` on the test enable.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 is release 1.2's routed layout with one functional change made in the metal
+layers alone, with the spare cells. Firmware can then tell a slot lost because the
+input stage had too few samples from one lost because the output buffer held the
+pipeline. The RTL, testbench and flow of release 1.2 stay as they are, and the change
+is a patch on copies of them (see the layout flow notes, section "Metal-only change").
+
+``u_sequencer`` gets one register, ``input_wait``. At the decision in cycle 3 of every
+slot it loads 1 when the first symbol has started and the input stage is not ready,
+and 0 otherwise. It therefore reads 1 exactly when the last decided slot is one that
+STALL_COUNT counts and the input stage could not supply it, whether or not the output
+hold was also on. ``rst_n`` clears it with the other sequencer registers.
+
+``input_wait`` joins the status snapshot as bit 166, above the output hold, so the
+snapshot and the APB copy grow from 166 to 167 bits. It is captured and copied with the
+other fields, and the copy's synchronous clear from ``rst_n`` clears it too, so it reads
+0 after a core reset exactly as every other status field does. STATUS reads the copy of
+``input_wait`` in bit 1. ID reads 0x54460101, and its low byte now counts the revisions
+of the metal layers, 0x00 for releases 1.0 to 1.2.
+
+The two STATUS bits coincide only in a narrow window. The output hold rises on a
+decision write, so only in a running slot, and the input FIFO pops only in running
+slots. With the input stopped first, no decision is written and the hold never rises,
+so STATUS reads 0x2. With ``bit_ready`` low first, the hold rises while the FIFO still
+fills, and the input stage stays ready, so STATUS reads 0x1 once the FIFO is full. STATUS
+reads 0x3 only when the running slot whose decision write raises the hold also leaves
+fewer samples than the next slot needs, that is when the input stops within one or two
+samples of that slot. Both bits then stay set until the input or ``bit_ready`` returns.
+
+Nothing else changes: the ports, the other registers, the timing budgets, the outline
+and the power grid are those of release 1.2.
