@@ -78,9 +78,39 @@ VIEW_REPORTS := $(VIEWS)/reports/summary.json $(VIEWS)/reports/cells_final_v.txt
   $(VIEWS)/reports/sram_pins.txt $(VIEWS)/reports/timing_digest.txt
 CHECK_VIEWS = python3 scripts/check_views.py --cells $(CELLS) --jobs $(VIEW_JOBS)
 
+# Metal-only change of release 1.3. The patches in eco/ are applied to copies of the
+# sources, and the design description is pointed at those copies.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG := signoff/toadflax_demod_eco.toml
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/* model/*.py tests/unit/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/unit $(ECO_SRC)/tests/
+	cp design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
+
+# Synthesis of the patched RTL, for the equivalence of the changed layout only. It runs the
+# ordinary synthesis rule on the copies, in its own folder.
+ifeq ($(SYNTH),$(BUILD)/synth)
+$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FUNC)
+	$(MAKE) --no-print-directory SYNTH=$(ECO)/synth RTL_FILES="$(ECO_RTL_FILES)" TOP_RTL=$(ECO_SRC)/rtl/$(TOP).sv $@
+endif
+
+include eco/base.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
+include tools/eco_checks.mk
 
 # Hand-off views, read back as the chip will read them
 .PHONY: views check-views check-views-fails
