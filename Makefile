@@ -65,12 +65,16 @@ $(SYNTH)/bmu_breakdown.txt: scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v
 	python3 scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v $(SLOW_LIB) --units-report $(SYNTH)/units.rpt > $@
 	cat $@
 
-# Hand-off views, built from the final database and the last sign-off run
-VIEWS := $(BUILD)/views
+# Hand-off views, built from the final database and the last sign-off run of the release,
+# which is the metal-only change's layout since release 1.3. Release 1.2's views come from
+# make views VIEW_LAYOUT=build/layout SIGNOFF_RUN=build/signoff/toadflax_demod VIEW_SPARES= VIEWS=...
+VIEWS ?= $(BUILD)/views
+VIEW_LAYOUT ?= $(BUILD)/eco/layout
+VIEW_SPARES ?= --used $(VIEW_LAYOUT)/reports/eco_spares.rpt
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_JOBS ?= 4
-VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS)
-SIGNOFF_RUN := $(BUILD)/signoff/$(TOP)
+VIEWS_ENV = $(BACKEND_ENV) LAYOUT_DIR=$(VIEW_LAYOUT) VIEWS_DIR=$(VIEWS)
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)-eco
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
@@ -111,6 +115,8 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
 include tools/eco_checks.mk
+include eco/checks.mk
+include tools/eco_sim.mk
 
 # Hand-off views, read back as the chip will read them
 .PHONY: views check-views check-views-fails
@@ -118,9 +124,9 @@ include tools/eco_checks.mk
 views: $(VIEWS)/reports/read_back.txt $(VIEWS)/$(TOP)_spares.csv
 
 # Spare-cell inventory of the final layout, written only if every planned spare is present, tied and unused
-$(VIEWS)/$(TOP)_spares.csv: $(LAYOUT)/final.def $(SPARE_PLAN) scripts/spare_inventory.py
+$(VIEWS)/$(TOP)_spares.csv: $(VIEW_LAYOUT)/final.def $(SPARE_PLAN) scripts/spare_inventory.py
 	mkdir -p $(VIEWS)/reports
-	$(SPARE_CHECK) $(LAYOUT)/final.def --out $@ > $(VIEWS)/reports/spares.txt || { cat $(VIEWS)/reports/spares.txt; exit 1; }
+	$(SPARE_CHECK) $(VIEW_SPARES) $(VIEW_LAYOUT)/final.def --out $@ > $(VIEWS)/reports/spares.txt || { cat $(VIEWS)/reports/spares.txt; exit 1; }
 	cat $(VIEWS)/reports/spares.txt
 
 # Sign-off's parasitics, on which each corner's timing model is written
@@ -128,15 +134,15 @@ $(VIEWS)/$(TOP)_%.spef: $(SIGNOFF_RUN)/parasitics/%.spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(VIEWS)/work/$(TOP).lef $(LAYOUT)/final.def scripts/abstract_lef.py
-	python3 scripts/abstract_lef.py $< $(LAYOUT)/final.def -o $@
+$(VIEWS)/$(TOP).lef: $(VIEWS)/work/$(TOP).lef $(VIEW_LAYOUT)/final.def scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $< $(VIEW_LAYOUT)/final.def -o $@
 
 # Layout, netlist and constraints as they are
-$(VIEWS)/$(TOP).gds: $(LAYOUT)/final.gds
+$(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v: $(LAYOUT)/final.v
+$(VIEWS)/$(TOP).v: $(VIEW_LAYOUT)/final.v
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -148,11 +154,11 @@ $(VIEWS)/$(TOP)_%.sdc: constraints/toadflax_%.sdc
 $(VIEWS)/reports/summary.json: scripts/view_reports.py $(SIGNOFF_RUN)/report.json
 	python3 scripts/view_reports.py --signoff $(SIGNOFF_RUN) --out $(VIEWS)/reports
 
-$(VIEWS)/reports/cells_final_v.txt: $(LAYOUT)/final.v $(CELLS)/approved.txt scripts/audit_cells.py
+$(VIEWS)/reports/cells_final_v.txt: $(VIEW_LAYOUT)/final.v $(CELLS)/approved.txt scripts/audit_cells.py
 	mkdir -p $(VIEWS)/reports
 	python3 scripts/audit_cells.py $< --approved $(CELLS)/approved.txt --summary $@
 
-$(VIEWS)/reports/cells_final_def.txt: $(LAYOUT)/final.def $(CELLS)/approved.txt scripts/audit_cells.py
+$(VIEWS)/reports/cells_final_def.txt: $(VIEW_LAYOUT)/final.def $(CELLS)/approved.txt scripts/audit_cells.py
 	mkdir -p $(VIEWS)/reports
 	python3 scripts/audit_cells.py $< --approved $(CELLS)/approved.txt --summary $@
 
@@ -324,15 +330,29 @@ signoff-early: $(LAYOUT)/4_place.def
 ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-spares check-spares-fails \
   check-flow-fails equivalence signoff-early
 
-# Everything from a clean checkout to GDS, then sign-off and the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails at the end.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# The changed layout to GDS, with the cell audit, the hold-buffer share and the spare check
+.PHONY: eco-final signoff-function-eco
+
+eco-final: cells $(ECO)/layout/final.gds
+	$(MAKE) --no-print-directory check-eco-audit check-eco-hold-share check-eco-spares
+
+# Sign-off's function checks on the patched design
+signoff-function-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-function -D build=$(BUILD)
+
+# Everything from a clean checkout to GDS, release 1.2's layout and then the metal-only
+# change, and the sign-off of both with the project's own checks. Each step runs even when an
+# earlier one fails, and the target fails at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the runs.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final eco-final $(ECO)/synth/$(TOP).v
 	status=0; \
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-eco-scan-shift || status=1; \
+	$(MAKE) check-eco-reset-x ECO_RESET_X_NETLISTS="$(ECO)/synth/$(TOP).v $(ECO)/layout/final.v" || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-eco -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # What CI runs

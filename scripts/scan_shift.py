@@ -13,7 +13,8 @@ CHAINS = 9
 APB_CHAIN = 8
 CLOCK_PORTS = {"core_clk": "clk", "apb_clk": "apb_clk"}
 TESTBENCH = "scan_shift_tb"
-# Spare cells stand outside the chains (spare_prefix in flow/settings.tcl)
+# Spare cells stand outside the chains (spare_prefix in flow/settings.tcl), but for the spare
+# flops that a metal-only change uses, which join chains of their own clock
 SPARE_PREFIX = "spare_"
 
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|probec?_p)_\d+$")
@@ -183,6 +184,21 @@ def read_expected(path):
     return expected
 
 
+def read_used_spares(path):
+    """Instances and masters named in a metal-only change's spare report"""
+    used = {}
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 6 or not fields[0].startswith(SPARE_PREFIX):
+            raise ValueError(f"unread line in {path}: {line.strip()[:80]}")
+        used[fields[0]] = fields[1]
+    if not used:
+        raise ValueError(f"{path} names no used spare")
+    return used
+
+
 def kit_sources(pdk_root):
     kit = os.path.join(pdk_root, "sky130A", "libs.ref")
     sources = [
@@ -203,6 +219,7 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
                         help="command that compiles and runs: SIMULATOR TOP ARGUMENT_FILE")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", help="spare report of a metal-only change, whose spare flops must be on the chains")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -216,9 +233,15 @@ def main():
     if not shutil.which(simulator[0]):
         sys.exit(f"scan_shift: FAIL, simulator {simulator[0]} not found")
     sources = kit_sources(pdk_root) + [os.path.abspath(args.netlist), testbench]
-    for path in sources + [args.expected]:
+    for path in sources + [args.expected] + ([args.used_spares] if args.used_spares else []):
         if not os.path.isfile(path):
             sys.exit(f"scan_shift: FAIL, missing {path}")
+    used = {}
+    if args.used_spares:
+        try:
+            used = read_used_spares(args.used_spares)
+        except ValueError as error:
+            sys.exit(f"scan_shift: FAIL, {error}")
     os.makedirs(args.out, exist_ok=True)
 
     # Trace the chains in the netlist
@@ -226,9 +249,12 @@ def main():
     print(f"scan_shift: reading {args.netlist}")
     netlist = Netlist(args.netlist)
     expected = read_expected(args.expected)
-    flops = [flop for flop in netlist.flops() if not plain(flop).startswith(SPARE_PREFIX)]
-    spares = [flop for flop in netlist.flops() if plain(flop).startswith(SPARE_PREFIX)]
+    flops = [flop for flop in netlist.flops() if not plain(flop).startswith(SPARE_PREFIX) or plain(flop) in used]
+    spares = [flop for flop in netlist.flops() if plain(flop).startswith(SPARE_PREFIX) and plain(flop) not in used]
+    used_flops = [flop for flop in flops if plain(flop) in used]
     print(f"scan_shift: {len(flops)} scan flops, {len(netlist.gates())} clock gates, {len(spares)} spare flops off the chains")
+    if args.used_spares:
+        print(f"scan_shift: {len(used)} used spares in {args.used_spares}, {len(used_flops)} of them flops for the chains")
     owner = {}
     traces = {}
     problems = {chain: [] for chain in range(CHAINS)}
@@ -258,11 +284,23 @@ def main():
     # Flops on no chain, and scan enables that do not come from scan_en
     structure = []
     chained_spares = [flop for flop in spares if flop in owner]
-    if chained_spares:
+    if chained_spares and args.used_spares:
+        structure.append(f"{len(chained_spares)} spare flops on a chain that {args.used_spares} does not name, "
+                         f"such as {plain(chained_spares[0])}")
+    elif chained_spares:
         structure.append(f"{len(chained_spares)} spare flops on a chain, such as {plain(chained_spares[0])}")
-    stranded = [flop for flop in flops if flop not in owner]
+    stranded = [flop for flop in flops if flop not in owner and flop not in used_flops]
     if stranded:
         structure.append(f"{len(stranded)} scan flops on no chain, such as {plain(stranded[0])}")
+    stranded = [flop for flop in used_flops if flop not in owner]
+    if stranded:
+        structure.append(f"{len(stranded)} used spare flops on no chain, such as {plain(stranded[0])}")
+    names = {plain(name): cell for name, (cell, kind) in netlist.cells.items()}
+    for name, master in sorted(used.items()):
+        if name not in names:
+            structure.append(f"used spare {name} is not in the netlist")
+        elif names[name] != master:
+            structure.append(f"used spare {name} is a {names[name]}, the spare report says {master}")
     enabled = {name for name, pin, parity in netlist.reach("scan_en") if pin == "SCE" and parity == 0}
     unenabled = [name for name in flops + netlist.gates() if name not in enabled]
     if unenabled:
