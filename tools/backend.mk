@@ -58,12 +58,12 @@ final: cells $(LAYOUT)/final.gds
 
 # Hand-off views: the timing model of each corner in a session of its own, then the abstract
 # and the netlist with supplies
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl $(SDC_FUNC)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl $(SDC_FUNC)
 	mkdir -p $(VIEWS)/work
 	$(call logged,$(VIEWS_ENV) VIEW=$* VIEW_SPEF=$< $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/work/$*.log,^views)
 
 # Abstract and the netlist with supplies, then the abstract opened on met5 between the straps
-$(VIEWS)/work/$(TOP).lef $(VIEWS)/$(TOP)_pg.v &: $(LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl
+$(VIEWS)/work/$(TOP).lef $(VIEWS)/$(TOP)_pg.v &: $(VIEW_LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(VIEWS)/work
 	$(call logged,$(VIEWS_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/work/abstract.log,^views)
 
