@@ -117,6 +117,7 @@ include tools/backend.mk
 include tools/eco_checks.mk
 include eco/checks.mk
 include tools/eco_sim.mk
+include eco/eco.mk
 
 # Hand-off views, read back as the chip will read them
 .PHONY: views check-views check-views-fails
@@ -350,13 +351,20 @@ signoff: final eco-final $(ECO)/synth/$(TOP).v
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-eco-scan-shift || status=1; \
+	$(MAKE) check-base-fails check-eco-metal-fails check-eco-load-fails || status=1; \
+	$(MAKE) check-eco-scan-shift check-eco-scan-shift-fails check-eco-spares-fails || status=1; \
 	$(MAKE) check-eco-reset-x ECO_RESET_X_NETLISTS="$(ECO)/synth/$(TOP).v $(ECO)/layout/final.v" || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-eco -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # What CI runs
-ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x
+ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x eco-ci
+
+# What CI runs of the metal-only change: its function checks on the patched sources. Its
+# layout rests on release 1.2's routed database, which CI does not build.
+.PHONY: eco-ci
+eco-ci: check-eco-units check-eco-units-fails check-eco-bench signoff-function-eco
+	$(MAKE) check-eco-reset-x ECO_RESET_X_NETLISTS=
 
 clean:
-	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops
+	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(ECO) $(BUILD)/equivalence $(BUILD)/flow-stops

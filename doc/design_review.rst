@@ -3,7 +3,8 @@ Toadflax-DEMOD design review
 
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it. Rows R14 to R18 come from the same kind of review of the
-branch-metric unit's change for release 1.1 (run r17). Each row gives the failing case that was found, its
+branch-metric unit's change for release 1.1 (run r17), and rows E1 to E5 from the review
+of the metal-only change of release 1.3. Each row gives the failing case that was found, its
 severity, the fix now in the specification, and the test or run that covers it. The
 last column names the check exactly, and says where a check is not yet in place.
 
@@ -232,6 +233,67 @@ last column names the check exactly, and says where a check is not yet in place.
      - Setup timing in synthesis, layout and sign-off for a pattern that matches too
        little. Not checked for a pattern that matches too much, since nothing
        compares the lists with the correlators' fan-in or with the assertion.
+   * - E1
+     - With the input stopped and ``bit_ready`` held low, in either order, STATUS
+       reads 0x2 or 0x1 and never 0x3. No slot runs while the input is short or the
+       output held, the input FIFO pops only in running slots, and the hold rises
+       only on a decision write, so 0x3 needs the slot that raises the hold to leave
+       fewer samples than a slot needs, a window of one or two samples.
+     - serious
+     - The specification and the interface say when the two bits coincide, and the
+       interface says that at symbol rates below the maximum every slot that waits
+       for samples sets STATUS[1] (Toadflax-DEMOD interface, Changes in release 1.3).
+     - The sequencer's unit testbench drives the 0x3 case directly (``make
+       check-eco-units``), and the patched top-level testbench stops the input at the
+       sample that the model gives. The new term's mutants are caught in the change's
+       sign-off (run r22).
+   * - E2
+     - A core reset while STATUS reads 0x2, then a read in the first access after the
+       clear: it reads 0x2. The copy register has no reset pin and loads 0 under
+       ``target_clear`` through its clock gate, and a spare flop held out of reset
+       with D from the snapshot copies the old 1.
+     - serious
+     - The copy spare keeps the synchronous clear: D is the snapshot bit gated by the
+       same clear net as the status-hold copy's, its clock is the copy gate's and its
+       reset pin is held inactive.
+     - The patched testbench's core-reset run reads STATUS in the first access after
+       the clear, on the RTL and, in sign-off's netlist simulation, on the changed
+       layout's netlist (run r22).
+   * - E3
+     - ``crossings`` on the changed layout finds a core-to-APB crossing between two
+       spare-named flops with no scheme and fails. The only qualified entry names
+       the snapshot and copy registers of release 1.2.
+     - serious
+     - The change's configuration carries a qualified crossing from the used snapshot
+       spare to the used copy spare, with its reason. The copy spare is clocked from
+       the copy gate, so the acknowledge qualifies it.
+     - Sign-off's crossings check on the changed layout (run r22). Without the entry
+       it fails with exactly this crossing.
+   * - E4
+     - Rewiring the chain beside the new registers puts the APB-side copy register on
+       a core chain, since the copy registers stand beside the snapshot registers.
+       The shift constraints assume one clock a chain, and the scan-shift check
+       rejects a register not clocked from its chain's port and any spare on a chain.
+     - serious
+     - Each used spare joins the chain of the register whose logic it joins, right
+       after it, with that register's ``scan_en`` net. The change writes its own
+       chain report, and the scan-shift check takes the list of used spares, so
+       release 1.2's run still rejects a spare on a chain. The integration notes give
+       the new chain lengths.
+     - The scan-shift check through every chain of the changed layout, and shift
+       timing in its sign-off (run r22). ``make check-eco-scan-shift-fails`` rejects
+       a spare report that leaves a chained spare out or names a flop on no chain.
+   * - E5
+     - The GDS writer puts the current time into the GDS2 header, so a checksum of a
+       rebuilt release 1.2 GDS never equals the released one and the change's base
+       check always stops.
+     - serious
+     - The base is compared by the final DEF's checksum and by the checksum of a GDS
+       copy written without time stamps and with its cells in name order. The record
+       gives the run, the tool versions and the thread count.
+     - The base check passes on a rebuild of release 1.2 (runs r22 and r23) and
+       ``make check-base-fails`` shows it failing on a DEF with one via changed, a
+       DEF with one wire end moved and a GDS with one shape moved.
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty
