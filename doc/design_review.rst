@@ -245,8 +245,10 @@ last column names the check exactly, and says where a check is not yet in place.
        for samples sets STATUS[1] (Toadflax-DEMOD interface, Changes in release 1.3).
      - The sequencer's unit testbench drives the 0x3 case directly (``make
        check-eco-units``), and the patched top-level testbench stops the input at the
-       sample that the model gives. The new term's mutants are caught in the change's
-       sign-off (run r22).
+       first and last sample of the windows that the model gives (run ``input_wait``,
+       ``hold_window``). Sign-off drew no mutant on the new term in runs r22 and r23, so
+       ``make check-eco-units-fails`` stands in: the unit testbench fails on a copy whose
+       flag ignores the first symbol, one that the output hold sets and one without reset.
    * - E2
      - A core reset while STATUS reads 0x2, then a read in the first access after the
        clear: it reads 0x2. The copy register has no reset pin and loads 0 under

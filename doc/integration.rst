@@ -5,19 +5,39 @@ Toadflax-DEMOD is delivered as a hard block for the ground receiver chip, one pe
 between the digital down-converter (west) and the LDPC decoder (east). This page is
 for you if you place the block, close timing to it, or connect its test ports.
 
-These notes give release 1.2: the layout of commit a35e313, released from commit 45d0720 (tag
-``release-1.2``), signed off from an empty build folder (run r21). The previous release, 1.1,
-is the layout of commit dcc2015, released from commit 0449bb2. Release 1.2 has the same
-netlist function, ports and pin sides as 1.1, a smaller outline with new pin positions
-(Placement and pins), and spare cells for changes in the metal layers alone (Spare cells).
+These notes give release 1.3: release 1.2's layout with one functional change made in the
+metal layers alone, the changed layout of commit 4144123, released from the commit tagged
+``release-1.3`` and signed off from an empty build folder (run r23). The
+previous release, 1.2, is the layout of commit a35e313, released from commit 45d0720. Release
+1.1 is the layout of commit dcc2015, released from commit 0449bb2.
+
+Changes in release 1.3
+----------------------
+
+For firmware, STATUS[1] is new and reads 1 while the last symbol slot that the core decided
+was lost for want of samples, and ID reads 0x54460101, whose low byte is the revision of the
+metal layers (*Toadflax-DEMOD interface*, section "Changes in release 1.3"). Every other
+register reads as in release 1.2. At symbol rates below the maximum STATUS[1] is set in
+ordinary operation, so read it as a sign that the core runs ahead of its input.
+
+For you as integrator, the ports, the pin shapes and positions, the outline, the power grid
+and the timing budgets are those of release 1.2, and no cell was added, removed or moved.
+The change rewires 11 spare cells and two pins of the register file and routes the touched
+nets again, so the masks that differ from release 1.2 are those of li1, mcon, met1, via,
+met2, via2, met3, via3 and met4; li1 changes only where the router lands on a cell's pin.
+The base layers, via4 and met5 are unchanged, which the sign-off's frozen check shows. Two
+scan chains are one and two flops longer (Test), and the clock arrivals below are this
+layout's.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of the signed-off block into ``build/views/`` and
-reads each of them back. It starts from the final layout database and from the reports
-and parasitics of the last ``make signoff`` in the same build folder, and it does not
-rebuild the layout.
+reads each of them back. It starts from the released layout, which is the changed one in
+``build/eco/layout/`` since release 1.3, and from the reports and parasitics of the last
+``make signoff`` in the same build folder, and it does not rebuild the layout. For release
+1.2's views, run ``make views VIEW_LAYOUT=build/layout SIGNOFF_RUN=build/signoff/toadflax_demod
+VIEW_SPARES= VIEWS=build/views-1.2``.
 
 =====================  ========================================  ==========================================
 View                   File                                      Contents
@@ -280,11 +300,16 @@ domain:
 Chain   Clock     Flops
 ======  ========  ========
 0       clk       955
-1 to 3  clk       956 each
+1       clk       958
+2, 3    clk       956 each
 4       clk       955
 5 to 7  clk       956 each
-8       apb_clk   266
+8       apb_clk   267
 ======  ========  ========
+
+Release 1.3 adds the two spare flops of ``input_wait`` and its snapshot to chain 1 (956 in
+release 1.2) and the spare flop of its APB copy to chain 8 (266), each right after the
+register whose logic it joins, so that no chain crosses a clock domain.
 
 ``scan_en`` turns every clock gate on, and ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in
@@ -338,6 +363,19 @@ around it and ``SCE`` on ``scan_en`` or tied low. ``toadflax_demod_spares.csv`` 
 spare with its place, and ``make views`` writes it only after
 ``scripts/spare_inventory.py`` has found every planned spare present, fixed where it was
 planned, tied and unused. The cells are named ``spare_cCOLUMN_rROW_CELL_N``.
+
+Release 1.3 uses 11 of them, in the two clusters nearest the sequencer and the register file,
+and their tie cells' ``HI`` outputs hold the reset pins of two used flops:
+
+=================  ================================================================
+Cluster            Spares used
+=================  ================================================================
+``spare_c1_r1``    ``sdfrtp_2`` (2), ``inv_2``, ``nor2_2``, ``mux2_2``, ``and2_2``
+``spare_c1_r0``    ``sdfrtp_2``, ``inv_2``, ``mux2_2``, ``a21oi_1``, ``and2_2``
+=================  ================================================================
+
+The other 992 are still tied and unused. ``make views`` writes the inventory of those only,
+after checking that the used spares are wired as the change's report says.
 
 What is not signed off
 ----------------------

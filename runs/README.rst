@@ -256,6 +256,24 @@ r20).
      - --
      - 0 router, 0 DRC
      - 889,563
+   * - `r22`_ metal-only change of release 1.3 on a rebuilt base, sign-off without the bench
+     - d3fc195 (stage), base 88fb54c
+     - ECO on the routed database, sign-off without bench checks
+     - +0.275 (sign-off)
+     - 0.000
+     - +0.095 fast, +0.347 slow (flow)
+     - --
+     - 0 router, 0 DRC
+     - 889,563
+   * - `r23`_ release 1.3: both sign-offs from an empty build, release bars, views
+     - 4144123 built, release-1.3 released
+     - whole sign-off of both layouts, release bars, views
+     - +0.275 (sign-off)
+     - 0.000
+     - +0.095 fast, +0.369 slow
+     - --
+     - 0 router, 0 DRC
+     - 889,563
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -278,3 +296,5 @@ r20).
 .. _r19: r19_release_1_1.rst
 .. _r20: r20_outline_and_spares.rst
 .. _r21: r21_release_1_2.rst
+.. _r22: r22_metal_only_change.rst
+.. _r23: r23_release_1_3.rst

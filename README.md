@@ -10,49 +10,58 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the `final.png` that `make final` draws, scaled to 640 pixels (run r21).
+The picture is the changed layout's `final.png`, scaled to 640 pixels (run r23).
 
-**Release 1.2** is the layout of commit a35e313, released from commit 45d0720 (tag `release-1.2`), which
-adds only documents and the recorded figures (run r21). It is release 1.1's netlist in its
-own outline: the floorplan script's solution for that netlist, with 48.06% of the free core
-entering placement, a die of 1994.10 x 1539.52 um in place of 2008.36 x 1550.40 um, and the
-macros, channels, strips and pins placed by the same rules. It also carries 1,003 spare cells
-in 59 clusters for later changes in the metal layers alone. On a fresh clone with an empty
-build folder, `make signoff` and then `signoff run signoff/toadflax_demod.toml --release`
-both gave SIGNOFF PASS, and `make views` built and read back every hand-off view and the
-spare inventory. The previous release, 1.1, is the layout of commit dcc2015, released from
-commit 0449bb2 (runs r18 and r19); release 1.0 is the layout of 25a7125, released from
-6b330eb.
+**Release 1.3** is release 1.2's layout with one functional change made in the metal layers
+alone: STATUS[1], "waiting for samples", and the identifier 0x54460101, whose low byte is
+now the revision of the metal layers. The change is a scripted stage on the routed database that
+`make` rebuilds from release 1.2's unchanged sources. Release 1.3 is the changed layout of
+commit 4144123, released from the commit tagged `release-1.3`, which adds only documents and
+the recorded figures. It uses 11 of the 1,003 spare cells and adds, removes and
+moves no cell. On a fresh clone with an empty build folder, `make signoff` rebuilt release
+1.2 (its layout matched the released one by the base check), made the change and gave
+SIGNOFF PASS for both layouts, `signoff run signoff/toadflax_demod_eco.toml --release` gave
+SIGNOFF PASS, and `make views` built and read back every view of the changed layout with the
+spare inventory (run r23).
 
-For the chip's integrator: the outline and the pin positions changed in release 1.2, and the
-pin sides did not. The [integration notes](doc/integration.rst) give the new positions.
+For firmware: STATUS[1] is new, and ID reads 0x54460101 (0x54460100 before). For the chip's
+integrator: no pin, outline, power or budget changed, and the masks of li1, mcon and met1 to
+met4 with their vias differ from release 1.2; the base layers, via4 and met5 do not. The
+[integration notes](doc/integration.rst) give the details and the new chain lengths.
 
-The block is **signed off**: the whole sign-off of commit a35e313 from an empty build folder
-gave SIGNOFF PASS with 29 checks passed, and the project's own scan-shift, four-state reset,
-cell-audit, hold-share and spare checks passed with it. The table gives each target of the
-requirements against that run; the [runs record](runs/README.rst) has the run behind each
-figure.
+The previous release, 1.2, is the layout of commit a35e313, released from commit 45d0720
+(runs r20 and r21). It is release 1.1's netlist in its own 48% outline with the spare
+cells; release 1.1 is the layout of dcc2015, released from 0449bb2, and release 1.0 the
+layout of 25a7125, released from 6b330eb.
 
-| Target | Limit | Measured (run r21 unless named) |
+The block is **signed off**: the whole sign-off of the changed layout from an empty build
+folder gave SIGNOFF PASS with 30 checks passed, among them equivalence with the synthesized
+patched RTL, the comparison with the patched RTL and the frozen check against release 1.2,
+and the project's own scan-shift, four-state reset, cell-audit, hold-share and spare checks
+passed with it. The table gives each target of the requirements against that run; the
+[runs record](runs/README.rst) has the run behind each figure.
+
+| Target | Limit | Measured, changed layout (run r23 unless named) |
 |---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.275 ns slack |
-| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.371, +0.192, +0.094 ns |
-| Scan shift, both clocks at 25 MHz | 40 ns | +10.67 ns setup, hold as above |
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.275 ns slack (release 1.2: +0.275) |
+| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.369, +0.191, +0.095 ns (release 1.2: +0.371, +0.192, +0.094) |
+| Scan shift, both clocks at 25 MHz | 40 ns | +10.55 ns setup (release 1.2: +10.67), hold as above |
 | Clock-pin slew at tt | 150 ps | 126 ps |
 | Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot (testbench run `test=workload`) |
 | Carrier loop latency | 56 cycles | 54 cycles (front-end unit testbench) |
-| Cells (specification's ceiling) | 76,000 | 72,679 synthesized (run r17) |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3005; 48.06% entering placement (48.67% with the spares) |
-| Outline | fixed at RTL freeze | die 1994.10 x 1539.52 um (3,069,957 um2 against the locked 3,070,000), core 1973.86 x 1517.76 um |
-| Pin sides | sample west, bits east, APB and scan south | as required, checked on the placed design in CI |
-| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes |
+| Cells (specification's ceiling) | 76,000 | 72,474 synthesized from the patched RTL (72,679 for release 1.2, run r17) |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3005; 48.06% entering placement (48.67% with the spares, run r21) |
+| Outline | fixed at RTL freeze | die 1994.10 x 1539.52 um (3,069,957 um2 against the locked 3,070,000), core 1973.86 x 1517.76 um, unchanged |
+| Pin sides | sample west, bits east, APB and scan south | as required, unchanged from release 1.2 |
+| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes; via4 and met5 unchanged from release 1.2 |
 | Static IR drop per rail, 6 mW per SRAM | 3% | 0.14% VPWR, 0.16% VGND (estimate: typical SRAM views) |
 | Hold buffers | under 8% of cell area | 0.15% |
-| Cells outside the approved list | 0 | 0 in the synthesized, placed and routed netlists |
+| Cells outside the approved list | 0 | 0 in release 1.2's synthesized, placed and routed netlists and in the changed netlist and DEF |
 | DRC and LVS | clean | clean (SRAMs as black boxes) |
+| Metal-only change (own targets) | no cell added or moved, at most 200 nets rerouted | 0 added, 0 removed, 0 resized, 0 moved, 185 nets rerouted (33 touched) |
 
 The clock reaches the core registers 4.01 ns after the `clk` pin at ss (2.22 ns at tt,
-1.43 ns at ff), with 0.39 ns of skew. The [integration notes](doc/integration.rst) give
+1.43 ns at ff), with 0.39 ns of skew, as in release 1.2. The [integration notes](doc/integration.rst) give
 the arrivals at each corner. Every figure on a path through an SRAM, and the power and IR
 drop, rest on the SRAMs' typical-only views and are estimates.
 
@@ -74,28 +83,47 @@ nets in the crowded rows, and the repairs on them cost up to 1.3 ns. The route s
 mends slew by sizing drivers and repairs setup a few cells at a time, and a load ECO buffers
 an SRAM output that the routes left over its capacitance limit (run r20).
 
-### Spare cells
+### Spare cells and the metal-only change
 
 Each of the 59 clusters holds two `sdfrtp_2`, inverters, buffers, two-input NAND, NOR, AND
 and OR gates, a 2:1 mux, an XOR, an AOI and an OAI gate, and a tie cell: 17 cells and
 155 um2. They stand on a 12 x 8 grid over the core, off the macros, with every register
 within 250 um of a cluster (186 um at most), inputs tied low and outputs open, off the scan
-chains: 9,154 um2, 1.03% of the standard-cell area. The [layout flow](flow/README.rst)
-gives the plan, and `make views` writes the inventory after checking every planned spare.
+chains: 9,154 um2, 1.03% of the standard-cell area.
+
+Release 1.3's change takes 11 of them from the two clusters nearest the logic, 11 to 112 um
+away: three flops for `u_sequencer.input_wait`, its snapshot bit and its APB copy, and eight
+gates for their D logic and the two read terms. The RTL and test changes are patches in
+`eco/`, applied to copies in the build folder, and release 1.2's sources and flow stay as
+they are. The stage runs only once the rebuilt base matches release 1.2's final DEF and GDS
+(`eco/base.txt`), names each spare with its distance, stitches the flops into chains of
+their own clock and routes only the 33 nets it touched, with the router moving 152 neighbours
+aside. The [layout flow](flow/README.rst) gives the plan and the stage, and the
+[design review](doc/design_review.rst) the change's review (rows E1 to E5).
 
 ### Open items
 
 - Scan capture must run at the 25 MHz shift clock, or mask the 1,664 correlation flops,
   because the correlators' two-cycle path gets one core cycle in capture (design review R17).
 - Three mutants in the clock-domain crossings survive the testbench, because they only
-  reload stable values (see the testbench's known gaps).
+  reload stable values (see the testbench's known gaps). No mutant that sign-off drew fell
+  on the new logic of release 1.3; the sequencer's unit testbench is seen failing on three
+  faulty copies of it instead.
 - Known limits of the design, given in the specification: a bit error rate of about
   1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB, and no
   explicit check on the spread of the path metrics over a long run.
 - The SRAM data, select and write-enable pins stay under the design's 0.75 ns transition
   limit (0.61 ns worst at ss in run r21), since holding them to 0.2 ns did not close in
   release 1.0 (run r14).
-- The load ECO stage's own stop was not seen failing on a bad input.
+- Sign-off's frozen check holds the layers that its `layers` list names, so the change's
+  configuration lists the layers that must not change (via4 and met5), not those that may.
+- The router moves the wires of 152 neighbouring nets aside for the 33 that the change
+  touches; the configuration's ceiling of 200 rerouted nets rests on that measure.
+- The change names synthesis's combinational nets of release 1.2. That is safe only on the
+  released base, which the base check holds it to; the base check's GDS comparison was seen
+  to repeat with KLayout 0.30.8 and 0.30.12 only.
+- The load ECO's stop "did not route clean" was not seen failing; its stop on a pin left over
+  its limit now is (`make check-eco-load-fails`).
 
 ## Using the repository
 
@@ -106,12 +134,21 @@ tools (see [tools/README.rst](tools/README.rst) for the tool behind each step), 
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the top-level testbench runs with the array bound check, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks |
+| `make ci` | the test command: model and unit tests, the top-level testbench runs with the array bound check, sign-off's function checks with coverage and mutants, the flow through placement with its checks, equivalence, the early sign-off, and the scan and reset checks; then the same function checks on release 1.3's patched sources |
 | `make` | synthesis and layout through placement |
-| `make final` | the whole layout to GDS, with the cell audit, the hold-buffer share and the spare check |
-| `make views` | after `make signoff`: the hand-off views (GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC, spare inventory) with sign-off's reports, each view read back |
-| `make signoff` | everything from the sources, then the whole sign-off and the project's own checks |
+| `make final` | release 1.2's layout to GDS, with the cell audit, the hold-buffer share and the spare check |
+| `make eco-final` | after `make final`: the base check, the metal-only change of release 1.3 and its GDS, with the same checks on the changed layout |
+| `make views` | after `make signoff`: the hand-off views of the released layout (GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC, spare inventory) with sign-off's reports, each view read back |
+| `make signoff` | everything from the sources, both layouts, both sign-offs and the project's own checks, with the stops of the base check and of both ECO stages seen failing |
+| `make eco-sources`, `make eco-synth` | the patched copies of the sources in `build/eco/src`, and their synthesis for the equivalence check |
 | `tb/run_bench.sh` | the top-level testbench runs |
+
+CI builds no routed layout, so it checks release 1.3 only by its function: the patched
+testbench, the sequencer's unit testbench with its faulty copies, the four-state reset check
+of the patched RTL, and sign-off's bench, coverage and mutants on the patched design. The
+change itself, its base check, its sign-off and its scan and spare checks need release 1.2's
+routed database, which takes about 15 minutes to rebuild and an hour to sign off, so they are
+left to `make signoff`.
 
 ## Documents
 
