@@ -6,8 +6,8 @@ between the digital down-converter (west) and the LDPC decoder (east). This page
 for you if you place the block, close timing to it, or connect its test ports.
 
 These notes give release 1.3: release 1.2's layout with one functional change made in the
-metal layers alone, the changed layout of commit 4144123, released from the commit tagged
-``release-1.3`` and signed off from an empty build folder (run r23). The
+metal layers alone, the changed layout of commit 4144123, released from commit 5248d8b (tag
+``release-1.3``) and signed off from an empty build folder (run r23). The
 previous release, 1.2, is the layout of commit a35e313, released from commit 45d0720. Release
 1.1 is the layout of commit dcc2015, released from commit 0449bb2.
 
@@ -149,7 +149,7 @@ logic       57,414     every other approved cell, 590 of them spares
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of run r21, which has 188,715 instances and none outside the
+The table gives the final DEF of run r23, which has 188,715 instances and none outside the
 list.
 
 Placement and pins
@@ -175,7 +175,7 @@ interrupt, clocks, resets and scan ports on the south edge. Each pin is a met2 s
 edges, placed at the die's edge. The APB port and the interrupt lie between about 110 and
 600 um from the west, and ``clk`` and ``rst_n`` near 801 um. The table gives the span of each
 port along its edge, from the die's lower-left corner, as ``scripts/pin_table.py`` reads it
-from the final DEF of run r21.
+from the final DEF of run r21. Release 1.3 keeps every pin shape, which the frozen check holds.
 
 =================  ====  =========  =====  =====  ==================
 Port               Bits  Direction  Side   Layer  Position (um)
@@ -216,7 +216,7 @@ SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
 of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
-the following in run r21, so the chip grid may drop 2.8% at the straps:
+the following in run r23, as in release 1.2, so the chip grid may drop 2.8% at the straps:
 
 ======  ===========  =======
 Rail    Worst drop   Share
@@ -234,7 +234,7 @@ Clocks and resets
 ``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
 assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
 5% derate on cells and wires. The block's clock trees give these arrivals at the register
-clock pins in run r21 (ns, from the clock pin, derates included):
+clock pins in run r23 (ns, from the clock pin, derates included):
 
 =========  ==============  =====  =====  =====  =====
 Clock      Corner          Min    Mean   Max    Skew
@@ -242,16 +242,20 @@ Clock      Corner          Min    Mean   Max    Skew
 core_clk   ss_100C_1v60    3.870  4.006  4.261  0.392
 core_clk   tt_025C_1v80    2.111  2.216  2.360  0.249
 core_clk   ff_n40C_1v95    1.359  1.433  1.521  0.162
-apb_clk    ss_100C_1v60    1.603  1.624  1.701  0.098
-apb_clk    tt_025C_1v80    0.865  0.877  0.915  0.050
-apb_clk    ff_n40C_1v95    0.567  0.576  0.602  0.035
+apb_clk    ss_100C_1v60    1.604  1.627  1.705  0.101
+apb_clk    tt_025C_1v80    0.865  0.879  0.917  0.052
+apb_clk    ff_n40C_1v95    0.567  0.577  0.603  0.036
 =========  ==============  =====  =====  =====  =====
+
+The copy spare of release 1.3 made the ``apb_clk`` figures up to 4 ps later than release
+1.2's; the ``core_clk`` figures did not move.
 
 Of the 7,646 registers of the core tree 97% sit behind clock gates, and every branch is
 balanced to the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
 came out at 5.83 ns mean at ss with 0.76 ns of skew (run r15). Release 1.1 drops the bound,
 which its smaller branch-metric unit allows (run r18), and release 1.2 builds it with the same
-settings (run r21); the spare flops have their clock tied low and are no sinks of it. The skew above the tree's own 0.3 ns
+settings (run r21); the spare flops have their clock tied low and are no sinks of it, but for
+the three that release 1.3 uses, which hang on the clock nets of the registers they join. The skew above the tree's own 0.3 ns
 comes from capture registers that the layout's last step clocks later on purpose, and from
 the tree's useful skew. Balance your own clock tree to the mean arrival at the corner you close at, because
 the port budgets count from it.
@@ -329,7 +333,7 @@ input transition of 0.04 ns. Every setup, hold and access figure through an SRAM
 slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
 and is an estimate until the memories are characterized. The layout holds the address and
 mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
-transitions at the slow corner in run r21, over the six macros (``reports/sram_pins.txt``
+transitions at the slow corner in run r23, over the six macros (``reports/sram_pins.txt``
 in the views gives each macro):
 
 ==========================  ========  ===========
@@ -387,7 +391,7 @@ What is not signed off
 * The timing models are written in mode ``func`` only, and leave out exceptions with
   ``-through`` or ``-to``. The read-back finds them from 0.141 ns more pessimistic than
   flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.016 ns
-  more optimistic at one port (run r21).
+  more optimistic at one port (run r23).
 * The mode SDCs set the port budgets through a helper of the sign-off command.
   ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer
   read them, with reference clock pins in place of the helper.

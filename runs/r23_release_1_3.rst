@@ -98,4 +98,32 @@ coverage passed, and 47 of 50 drawn mutants were caught
 (93.3%, control 95%), the three survivors being release 1.2's known crossing mutants. No
 drawn mutant fell on the new logic, as in run r22.
 
+Release bars
+------------
+
+On release commit 5248d8b, which adds only documents, the picture and the figures of this
+run to 4144123, in the same build folder::
+
+    signoff run signoff/toadflax_demod_eco.toml --release -j 6 --out build/signoff/release-eco -D build=build
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS toadflax_demod-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Views
+-----
+
+``make views`` on release commit 5248d8b in the same build folder built every view of
+the changed layout from its database and the sign-off run above, read each back and wrote
+the spare inventory of the 992 spares still free::
+
+    check_views: GDS: top cell toadflax_demod, 1994.1 x 1539.52 um, 160 pin labels for 160 LEF pins, 0 misplaced
+    check_views: LEF: 158 signal pins and 2 supply pins (21 met5 straps), size 1994.1 x 1539.52 um, obstructions on li1, met1, met2, met3, met4, nwell, pwell
+    check_views: flat func ss_100C_1v60: setup 0.275 ns, hold 0.369 ns
+    check_views: model ss_100C_1v60: 272 port checks against the flat timing, from -0.141 to +0.016 ns, 0 budgeted ports without a path
+    check_views: PASS, every view was read back and agrees
+    spare_inventory: PASS, all 1003 planned spares are present and fixed where planned, 11 wired as reported and the other 992 tied and unused
+    check-views-fails: PASS, the read-back rejected both faulty views
+
+The worst SRAM pin transitions and the IR drop are those of release 1.2, and the
+``apb_clk`` arrivals are up to 4 ps later (integration notes, Clocks and resets).
+
 Not run: the load ECO's stop on a route that is not clean; no metal density check.

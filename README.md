@@ -16,8 +16,8 @@ The picture is the changed layout's `final.png`, scaled to 640 pixels (run r23).
 alone: STATUS[1], "waiting for samples", and the identifier 0x54460101, whose low byte is
 now the revision of the metal layers. The change is a scripted stage on the routed database that
 `make` rebuilds from release 1.2's unchanged sources. Release 1.3 is the changed layout of
-commit 4144123, released from the commit tagged `release-1.3`, which adds only documents and
-the recorded figures. It uses 11 of the 1,003 spare cells and adds, removes and
+commit 4144123, released from commit 5248d8b (tag `release-1.3`), which adds only documents
+and the recorded figures. It uses 11 of the 1,003 spare cells and adds, removes and
 moves no cell. On a fresh clone with an empty build folder, `make signoff` rebuilt release
 1.2 (its layout matched the released one by the base check), made the change and gave
 SIGNOFF PASS for both layouts, `signoff run signoff/toadflax_demod_eco.toml --release` gave
