@@ -13,7 +13,7 @@ SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
-.PHONY: cts route eco eco-load finish gds final eco-metal eco-final
+.PHONY: cts route eco eco-load finish gds final
 
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
@@ -66,22 +66,3 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_LAYOUT)/7_final.odb flow/vi
 $(VIEWS)/work/$(TOP).lef $(VIEWS)/$(TOP)_pg.v &: $(VIEW_LAYOUT)/7_final.odb flow/views.tcl flow/settings.tcl
 	mkdir -p $(VIEWS)/work
 	$(call logged,$(VIEWS_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl,$(VIEWS)/work/abstract.log,^views)
-
-# Metal-only change of release 1.3, on the routed base once the base check has passed
-ECO_LAYOUT := $(ECO)/layout
-ECO_OUTPUTS := $(ECO_LAYOUT)/7_final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v \
-  $(ECO_LAYOUT)/reports/eco_spares.rpt $(ECO_LAYOUT)/reports/scan_chains.rpt $(ECO_LAYOUT)/reports/spare_plan.rpt
-
-eco-metal: $(ECO_LAYOUT)/final.def
-
-$(ECO_OUTPUTS) &: flow/eco_metal.tcl $(BACKEND_COMMON) $(LAYOUT)/7_final.odb $(LAYOUT)/final.def $(LAYOUT)/final.gds \
-  $(BASE_RECORD) scripts/base_check.py
-	$(BASE_CHECK) $(LAYOUT)/final.def $(LAYOUT)/final.gds --work $(BUILD)/base-check
-	mkdir -p $(ECO_LAYOUT)
-	$(call logged,$(BACKEND_ENV) ECO_DIR=$(ECO_LAYOUT) $(LAYPNR) -exit flow/eco_metal.tcl,$(ECO_LAYOUT)/eco_metal.log,^(eco_metal|FLOW))
-
-$(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png &: flow/gds.py $(ECO_LAYOUT)/final.def $(SRAM_LEFS)
-	$(call logged,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_LAYOUT)/final.def -rd gds=$(ECO_LAYOUT)/final.gds \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd libraries="$(CELL_GDS)" -rd macro_gds="$(SRAM_GDS)" \
-	  -rd map=$(LAYER_MAP) -rd picture=$(ECO_LAYOUT)/final.png -rd layer_properties=$(LAYER_PROPERTIES),$(ECO_LAYOUT)/gds.log,^gds)
-	test -s $(ECO_LAYOUT)/final.gds

@@ -3,7 +3,7 @@
 
 ECO_LOAD_START ?= $(LAYOUT)/6_eco.odb
 ECO_LOAD_STOPS := $(BUILD)/eco-load-stops
-ECO_LOAD_FAULT := eco/faults/load_pin_limit.tcl
+ECO_LOAD_FAULT := tests/faults/load_pin_limit.tcl
 ECO_LOAD_STOP := the load ECO left pins over a limit or made timing worse
 
 .PHONY: check-eco-load-fails
@@ -26,30 +26,3 @@ check-eco-load-fails: cells
 	  grep -E "^eco_load: .*(buffered by|after the buffers)|^FLOW FAIL" $(ECO_LOAD_STOPS)/eco_load.log; \
 	  echo "check-eco-load-fails: PASS, the load ECO stopped on the pin that no buffer brings under its limit"; \
 	fi
-
-# Stops of the metal-only change, each on release 1.2's routed database with one bad setting
-ECO_METAL_STOPS := $(BUILD)/eco-metal-stops
-
-.PHONY: check-eco-metal-fails
-
-check-eco-metal-fails: cells
-	@test -f $(LAYOUT)/7_final.odb || { echo "check-eco-metal-fails: FAIL, $(LAYOUT)/7_final.odb is missing"; exit 1; }
-	rm -rf $(ECO_METAL_STOPS) && mkdir -p $(ECO_METAL_STOPS)
-	$(call expect_eco_stop,spare_missing,spare spare_c1_r1_inv_2_7 for not_started is not found)
-	$(call expect_eco_stop,spare_taken,spare spare_c1_r1_inv_2_0 for read1_other_n is not free)
-	$(call expect_eco_stop,spare_far,over the reach of 20 um)
-	$(call expect_eco_stop,net_open,new net eco_read1_term is left open)
-	@echo "check-eco-metal-fails: PASS, every bad setting stopped the change"
-
-# Run the change with one fault's settings, which must stop it with a given message: fault, message
-define expect_eco_stop
-	@echo "check-eco-metal-fails: $(1)"
-	@if $(BACKEND_ENV) ECO_DIR=$(ECO_METAL_STOPS)/$(1) ECO_OVERRIDES=eco/faults/$(1).tcl $(LAYPNR) -exit flow/eco_metal.tcl \
-	    > $(ECO_METAL_STOPS)/$(1).log 2>&1; then \
-	  echo "check-eco-metal-fails: FAIL, the change passed with $(1)"; exit 1; \
-	elif ! grep -q "FLOW FAIL: .*$(2)" $(ECO_METAL_STOPS)/$(1).log; then \
-	  tail -5 $(ECO_METAL_STOPS)/$(1).log; echo "check-eco-metal-fails: FAIL, the change stopped without '$(2)'"; exit 1; \
-	else \
-	  grep -m 1 "FLOW FAIL" $(ECO_METAL_STOPS)/$(1).log; \
-	fi
-endef
