@@ -65,16 +65,15 @@ $(SYNTH)/bmu_breakdown.txt: scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v
 	python3 scripts/bmu_breakdown.py $(SYNTH)/$(TOP).v $(SLOW_LIB) --units-report $(SYNTH)/units.rpt > $@
 	cat $@
 
-# Hand-off views, built from the final database and the last sign-off run of the release,
-# which is the metal-only change's layout since release 1.3. Release 1.2's views come from
-# make views VIEW_LAYOUT=build/layout SIGNOFF_RUN=build/signoff/toadflax_demod VIEW_SPARES= VIEWS=...
+# Hand-off views, built from the final database and the last sign-off run. For a layout whose
+# spares a metal-only change used, give its spare report: VIEW_SPARES="--used REPORT".
 VIEWS ?= $(BUILD)/views
-VIEW_LAYOUT ?= $(BUILD)/eco/layout
-VIEW_SPARES ?= --used $(VIEW_LAYOUT)/reports/eco_spares.rpt
+VIEW_LAYOUT ?= $(LAYOUT)
+VIEW_SPARES ?=
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_JOBS ?= 4
 VIEWS_ENV = $(BACKEND_ENV) LAYOUT_DIR=$(VIEW_LAYOUT) VIEWS_DIR=$(VIEWS)
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)-eco
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
@@ -82,42 +81,10 @@ VIEW_REPORTS := $(VIEWS)/reports/summary.json $(VIEWS)/reports/cells_final_v.txt
   $(VIEWS)/reports/sram_pins.txt $(VIEWS)/reports/timing_digest.txt
 CHECK_VIEWS = python3 scripts/check_views.py --cells $(CELLS) --jobs $(VIEW_JOBS)
 
-# Metal-only change of release 1.3. The patches in eco/ are applied to copies of the
-# sources, and the design description is pointed at those copies.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_CONFIG := signoff/toadflax_demod_eco.toml
-
-.PHONY: eco-sources eco-synth
-
-eco-sources: $(ECO_SRC)/design.json
-eco-synth: $(ECO)/synth/$(TOP).v
-
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/* model/*.py tests/unit/*)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
-	cp design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $@
-
-# Synthesis of the patched RTL, for the equivalence of the changed layout only. It runs the
-# ordinary synthesis rule on the copies, in its own folder.
-ifeq ($(SYNTH),$(BUILD)/synth)
-$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FUNC)
-	$(MAKE) --no-print-directory SYNTH=$(ECO)/synth RTL_FILES="$(ECO_RTL_FILES)" TOP_RTL=$(ECO_SRC)/rtl/$(TOP).sv $@
-endif
-
-include eco/base.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/backend.mk
 include tools/eco_checks.mk
-include eco/checks.mk
-include tools/eco_sim.mk
-include eco/eco.mk
 
 # Hand-off views, read back as the chip will read them
 .PHONY: views check-views check-views-fails
@@ -283,7 +250,7 @@ check-model:
 	  echo "check-model: PASS, the schedule check rejected the old class order"; \
 	fi
 
-check-units:
+check-units: check-sequencer
 	tests/unit/run_trellis.sh
 	tests/unit/run_front.sh
 	tests/unit/run_back.sh
@@ -293,7 +260,7 @@ check-units:
 # must catch samples that change inside the correlators' two cycles.
 UNIT_FAULTS := $(BUILD)/faults
 
-check-units-fails:
+check-units-fails: check-sequencer-fails
 	rm -rf $(UNIT_FAULTS)/rtl_async_clear && mkdir -p $(UNIT_FAULTS) && cp -r rtl $(UNIT_FAULTS)/rtl_async_clear
 	patch -s -p2 -d $(UNIT_FAULTS)/rtl_async_clear < tests/faults/async_foreign_clear.patch
 	@if BACK_RTL=$(UNIT_FAULTS)/rtl_async_clear BACK_BUILD=$(UNIT_FAULTS)/back_async_clear \
@@ -329,42 +296,22 @@ signoff-early: $(LAYOUT)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early -D build=$(BUILD)
 
 ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-spares check-spares-fails \
-  check-flow-fails equivalence signoff-early
+  check-flow-fails check-used-spares-fails equivalence signoff-early
 
-# The changed layout to GDS, with the cell audit, the hold-buffer share and the spare check
-.PHONY: eco-final signoff-function-eco
-
-eco-final: cells $(ECO)/layout/final.gds
-	$(MAKE) --no-print-directory check-eco-audit check-eco-hold-share check-eco-spares
-
-# Sign-off's function checks on the patched design
-signoff-function-eco: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco-function -D build=$(BUILD)
-
-# Everything from a clean checkout to GDS, release 1.2's layout and then the metal-only
-# change, and the sign-off of both with the project's own checks. Each step runs even when an
-# earlier one fails, and the target fails at the end. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the runs.
+# Everything from a clean checkout to GDS, and its sign-off with the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff: final eco-final $(ECO)/synth/$(TOP).v
+signoff: final
 	status=0; \
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
+	$(MAKE) check-eco-load-fails check-used-spares-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-base-fails check-eco-metal-fails check-eco-load-fails || status=1; \
-	$(MAKE) check-eco-scan-shift check-eco-scan-shift-fails check-eco-spares-fails || status=1; \
-	$(MAKE) check-eco-reset-x ECO_RESET_X_NETLISTS="$(ECO)/synth/$(TOP).v $(ECO)/layout/final.v" || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-eco -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # What CI runs
-ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x eco-ci
-
-# What CI runs of the metal-only change: its function checks on the patched sources. Its
-# layout rests on release 1.2's routed database, which CI does not build.
-.PHONY: eco-ci
-eco-ci: check-eco-units check-eco-units-fails check-eco-bench signoff-function-eco
-	$(MAKE) check-eco-reset-x ECO_RESET_X_NETLISTS=
+ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x
 
 clean:
-	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(ECO) $(BUILD)/equivalence $(BUILD)/flow-stops
+	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops

@@ -4,7 +4,11 @@ Toadflax-DEMOD design review
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it. Rows R14 to R18 come from the same kind of review of the
 branch-metric unit's change for release 1.1 (run r17), and rows E1 to E5 from the review
-of the metal-only change of release 1.3. Each row gives the failing case that was found, its
+of the metal-only change of release 1.3. The sources now carry that change, so the stage,
+configuration and checks that rows E2 to E5 name (``make check-eco-scan-shift-fails``,
+``make check-base-fails``) stand in release 1.3's release commit 5248d8b, and main keeps
+only the used-spare options of the scan-shift and spare checks, with ``make
+check-used-spares-fails``. Each row gives the failing case that was found, its
 severity, the fix now in the specification, and the test or run that covers it. The
 last column names the check exactly, and says where a check is not yet in place.
 
@@ -242,12 +246,12 @@ last column names the check exactly, and says where a check is not yet in place.
      - serious
      - The specification and the interface say when the two bits coincide, and the
        interface says that at symbol rates below the maximum every slot that waits
-       for samples sets STATUS[1] (Toadflax-DEMOD interface, Changes in release 1.3).
+       for samples sets STATUS[1] (Toadflax-DEMOD interface, Status).
      - The sequencer's unit testbench drives the 0x3 case directly (``make
-       check-eco-units``), and the patched top-level testbench stops the input at the
+       check-sequencer``), and the top-level testbench stops the input at the
        first and last sample of the windows that the model gives (run ``input_wait``,
        ``hold_window``). Sign-off drew no mutant on the new term in runs r22 and r23, so
-       ``make check-eco-units-fails`` stands in: the unit testbench fails on a copy whose
+       ``make check-sequencer-fails`` stands in: the unit testbench fails on a copy whose
        flag ignores the first symbol, one that the output hold sets and one without reset.
    * - E2
      - A core reset while STATUS reads 0x2, then a read in the first access after the
@@ -258,7 +262,7 @@ last column names the check exactly, and says where a check is not yet in place.
      - The copy spare keeps the synchronous clear: D is the snapshot bit gated by the
        same clear net as the status-hold copy's, its clock is the copy gate's and its
        reset pin is held inactive.
-     - The patched testbench's core-reset run reads STATUS in the first access after
+     - The testbench's core-reset run reads STATUS in the first access after
        the clear, on the RTL and, in sign-off's netlist simulation, on the changed
        layout's netlist (run r22).
    * - E3

@@ -16,7 +16,7 @@ Changes in release 1.3
 
 For firmware, STATUS[1] is new and reads 1 while the last symbol slot that the core decided
 was lost for want of samples, and ID reads 0x54460101, whose low byte is the revision of the
-metal layers (*Toadflax-DEMOD interface*, section "Changes in release 1.3"). Every other
+register map (*Toadflax-DEMOD interface*, sections "Status" and "Identifier"). Every other
 register reads as in release 1.2. At symbol rates below the maximum STATUS[1] is set in
 ordinary operation, so read it as a sign that the core runs ahead of its input.
 
@@ -33,11 +33,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views of the signed-off block into ``build/views/`` and
-reads each of them back. It starts from the released layout, which is the changed one in
-``build/eco/layout/`` since release 1.3, and from the reports and parasitics of the last
-``make signoff`` in the same build folder, and it does not rebuild the layout. For release
-1.2's views, run ``make views VIEW_LAYOUT=build/layout SIGNOFF_RUN=build/signoff/toadflax_demod
-VIEW_SPARES= VIEWS=build/views-1.2``.
+reads each of them back. It starts from the layout in ``build/layout/`` and from the
+reports and parasitics of the last ``make signoff`` in the same build folder
+(``build/signoff/toadflax_demod/``), and it does not rebuild the layout. For a layout whose
+spares a metal-only change used, add ``VIEW_SPARES="--used REPORT"`` with the change's spare
+report.
 
 =====================  ========================================  ==========================================
 View                   File                                      Contents
@@ -81,6 +81,11 @@ clock latency and skew at the port registers for each corner, and the static IR 
 each rail. The copied path reports are in ``reports/timing/<mode>/<corner>/`` and the
 drop logs in ``reports/ir/``. Figures marked with an asterisk rest on the SRAMs'
 typical-only views and are estimates.
+
+The sources carry release 1.3's function, so ``make signoff`` on them builds a new full
+layout with every spare free, not release 1.3's. Release 1.3's layout and views are built
+on its release commit, 5248d8b, where ``make views`` takes the changed layout and its spare
+report by default (*Toadflax-DEMOD*, section "Rebuilding release 1.3").
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -378,8 +383,9 @@ Cluster            Spares used
 ``spare_c1_r0``    ``sdfrtp_2``, ``inv_2``, ``mux2_2``, ``a21oi_1``, ``and2_2``
 =================  ================================================================
 
-The other 992 are still tied and unused. ``make views`` writes the inventory of those only,
-after checking that the used spares are wired as the change's report says.
+The other 992 are still tied and unused. On the release commit ``make views`` writes the
+inventory of those only, after checking that the used spares are wired as the change's
+report says.
 
 What is not signed off
 ----------------------

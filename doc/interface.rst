@@ -80,7 +80,7 @@ the core's first snapshot arrives. Every access completes in its first access-ph
 ======  =================  ======  ============  =========================================
 Offset  Name               Access  Reset         Fields
 ======  =================  ======  ============  =========================================
-0x000   ID                 RO      0x54460100    identifier
+0x000   ID                 RO      0x54460101    identifier, [7:0] register-map revision
 0x004   CTRL               RW      0x00000007    [0] carrier loop enable,
                                                  [1] timing loop enable,
                                                  [2] index loop enable
@@ -89,7 +89,8 @@ Offset  Name               Access  Reset         Fields
 0x010   INDEX_THRESHOLD    RW      see below     [23:0] INDEX_THRESHOLD, signed
 0x014   IRQ_ENABLE         RW      0x00000000    [0] index correction, [1] output stall
 0x018   IRQ_STATUS         W1C     0x00000000    [0] index correction, [1] output stall
-0x020   STATUS             RO      0x00000000    [0] pipeline held for the output buffer
+0x020   STATUS             RO      0x00000000    [0] pipeline held for the output buffer,
+                                                 [1] waiting for samples
 0x024   SYMBOL_COUNT       RO      0x00000000    decision words written since the core
                                                  reset
 0x028   BEST_METRIC        RO      0x00000000    [15:0] overall best path metric,
@@ -116,25 +117,16 @@ so the fields of one read always belong to one snapshot.
 IRQ_STATUS bits are set by core events and cleared by writing 1. A set and a clear in
 the same APB cycle leave the bit set.
 
-Changes in release 1.3
-----------------------
+Status
+~~~~~~
 
-Release 1.3 adds one status bit and marks the change in the identifier. Release 1.2
-reads as the table above.
-
-======  ======  ============  ==============================================================
-Offset  Name    Reset         Change
-======  ======  ============  ==============================================================
-0x000   ID      0x54460101    the low byte is the revision of the metal layers, 0x01
-0x020   STATUS  0x00000000    [1] waiting for samples, added; [0] unchanged
-======  ======  ============  ==============================================================
-
-STATUS[1] reads 1 when the last symbol slot that the core decided was lost because the
-input stage could not supply it, after the first symbol started. That is a slot that
-STALL_COUNT counts, decided while the input stage was not ready, whether or not the
-output was also held. It reads 0 otherwise, and 0 after a core reset exactly as the other
-status fields do. It is part of the status snapshot, so STATUS[1], STATUS[0] and the
-other status registers of one read still belong to one snapshot.
+STATUS[0] reads 1 while the output buffer holds the pipeline. STATUS[1] reads 1 when the
+last symbol slot that the core decided was lost because the input stage could not supply
+it, after the first symbol started. That is a slot that STALL_COUNT counts, decided while
+the input stage was not ready, whether or not the output was also held. It reads 0
+otherwise, and 0 after a core reset as the other status fields do. Both bits are part of
+the status snapshot, so STATUS and the other status registers of one read belong to one
+snapshot.
 
 At symbol rates below the maximum of 19.5 Msym/s the core waits for samples between
 symbols, so in ordinary operation every such slot sets STATUS[1] and raises
@@ -147,3 +139,20 @@ when the sample stream stops within one or two samples of that slot. If the inpu
 first, no decision is written and STATUS reads 0x2. If ``bit_ready`` falls first, the
 FIFO keeps filling and STATUS reads 0x1. Once set, both bits stay set until the samples
 or ``bit_ready`` return.
+
+Identifier
+~~~~~~~~~~
+
+ID names the register map, and its low byte is the revision of that map, so firmware
+can tell from ID which fields it may read. ID does not change with a new layout.
+
+=========  ==========  =====================================  ============================
+Revision   ID          Releases                               Register map
+=========  ==========  =====================================  ============================
+0x00       0x54460100  1.0 to 1.2                             STATUS[0] only
+0x01       0x54460101  1.3, and every release built from      as tabulated above, with
+                       these sources                          STATUS[1]
+=========  ==========  =====================================  ============================
+
+Releases 1.1 and 1.2 kept the first map with layouts of their own. Release 1.3 added
+STATUS[1] in the metal layers of release 1.2's layout, and the sources now carry it.

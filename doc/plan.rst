@@ -27,7 +27,8 @@ Units
 ==================  ==============================================================
 Instance            Function
 ==================  ==============================================================
-``u_sequencer``     symbol slot counter, run, stall and idle-slot control
+``u_sequencer``     symbol slot counter, run, stall and idle-slot control,
+                    input-wait flag
 ``u_input``         AXI4-Stream skid buffer and sample FIFO, cubic Farrow
                     interpolator with timing NCO, carrier derotator, index
                     sequence, sample-memory writes and detector reads
@@ -345,11 +346,11 @@ Registers
 ---------
 
 The APB register file holds the control registers (CTRL, CARRIER_GAIN, TIMING_GAIN,
-INDEX_THRESHOLD), the interrupt registers (IRQ_ENABLE, IRQ_STATUS), an identifier, and
-read-only status taken from the core (STATUS, SYMBOL_COUNT, BEST_METRIC,
-CARRIER_FREQ, TIMING_FREQ, INDEX_CORRECTIONS, BLOCK_COUNT, STALL_COUNT). Offsets,
-fields, reset values and error responses are tabulated in *Toadflax-DEMOD interface*,
-section "Registers".
+INDEX_THRESHOLD), the interrupt registers (IRQ_ENABLE, IRQ_STATUS), an identifier of the
+register map (ID), and read-only status taken from the core (STATUS, SYMBOL_COUNT,
+BEST_METRIC, CARRIER_FREQ, TIMING_FREQ, INDEX_CORRECTIONS, BLOCK_COUNT, STALL_COUNT).
+Offsets, fields, reset values and error responses are tabulated in *Toadflax-DEMOD
+interface*, section "Registers". The two STATUS bits are specified under `Input wait`_.
 
 Throughput and latency
 ----------------------
@@ -540,27 +541,23 @@ with both clocks at 25 MHz. There are nine scan chains, 0 to 7 in ``core_clk`` a
 ``apb_clk``. Clock gates are sdlclkp cells in the ``clock_gate`` wrapper with
 ``scan_en`` on the test enable.
 
-Metal-only change of release 1.3
---------------------------------
+Input wait
+----------
 
-Release 1.3 is release 1.2's routed layout with one functional change made in the metal
-layers alone, with the spare cells. Firmware can then tell a slot lost because the
-input stage had too few samples from one lost because the output buffer held the
-pipeline. The RTL, testbench and flow of release 1.2 stay as they are, and the change
-is a patch on copies of them (see the layout flow notes, section "Metal-only change").
+Firmware can tell a slot lost because the input stage had too few samples from one lost
+because the output buffer held the pipeline. ``u_sequencer`` holds the register
+``input_wait`` for this. At the decision in cycle 3 of every slot it loads 1 when the
+first symbol has started and the input stage is not ready, and 0 otherwise. It therefore
+reads 1 exactly when the last decided slot is one that STALL_COUNT counts and the input
+stage could not supply it, whether or not the output hold was also on. ``rst_n`` clears it
+with the other sequencer registers.
 
-``u_sequencer`` gets one register, ``input_wait``. At the decision in cycle 3 of every
-slot it loads 1 when the first symbol has started and the input stage is not ready,
-and 0 otherwise. It therefore reads 1 exactly when the last decided slot is one that
-STALL_COUNT counts and the input stage could not supply it, whether or not the output
-hold was also on. ``rst_n`` clears it with the other sequencer registers.
-
-``input_wait`` joins the status snapshot as bit 166, above the output hold, so the
-snapshot and the APB copy grow from 166 to 167 bits. It is captured and copied with the
-other fields, and the copy's synchronous clear from ``rst_n`` clears it too, so it reads
-0 after a core reset exactly as every other status field does. STATUS reads the copy of
-``input_wait`` in bit 1. ID reads 0x54460101, and its low byte now counts the revisions
-of the metal layers, 0x00 for releases 1.0 to 1.2.
+The status snapshot and its APB copy are 167 bits wide, with ``input_wait`` in the top
+bit (166) above the output hold. The bit is captured and copied with the other fields,
+and the copy's synchronous clear from ``rst_n`` clears it too, so it reads 0 after a core
+reset as every other status field does. STATUS reads the copy of ``input_wait`` in bit 1
+and that of the output hold in bit 0. ID reads 0x54460101, whose low byte is the revision
+of the register map (0x00 for the map without STATUS[1]).
 
 The two STATUS bits coincide only in a narrow window. The output hold rises on a
 decision write, so only in a running slot, and the input FIFO pops only in running
@@ -571,5 +568,5 @@ reads 0x3 only when the running slot whose decision write raises the hold also l
 fewer samples than the next slot needs, that is when the input stops within one or two
 samples of that slot. Both bits then stay set until the input or ``bit_ready`` returns.
 
-Nothing else changes: the ports, the other registers, the timing budgets, the outline
-and the power grid are those of release 1.2.
+Release 1.3 added ``input_wait`` to release 1.2's layout in the metal layers, with spare
+cells, and the sources carry it from then on.

@@ -147,6 +147,20 @@ def test_tracking_matches_decisions():
         assert demodulator.track[j - 7] == (codes[-1], state), "tracking differs at %d" % j
 
 
+def test_hold_and_stop_window():
+    assert model.IDENTIFIER == 0x54460101
+    assert model.hold_symbols(0) == 64 * 128 + 248
+    assert model.hold_symbols(16) - model.hold_symbols(8) == 64
+
+    # Without a timing step symbol j has taken 2j + 2 samples, and slot s writes the last word
+    samples = [0] * (2 * model.hold_symbols(0) + 40)
+    [(first, last)] = model.stop_windows(samples, [0])
+    slot = model.hold_symbols(0) - 1 + 3
+    print("  hold at %d symbols, STATUS 0x3 for a stop at %d to %d samples"
+          % (model.hold_symbols(0), first, last))
+    assert (first, last) == (2 * slot + 2 + 7, 2 * slot + 4 + 6)
+
+
 def test_traces_written():
     samples = model.read_hex(os.path.join(CASES, "clean.in"))[:800]
     demodulator = model.Demodulator(traces=True)

@@ -34,6 +34,7 @@ module apb_regs
 
   input  logic                 output_hold,
   input  logic                 stall_event,
+  input  logic                 input_wait,
   input  logic [31:0]          stall_count,
   input  logic [31:0]          symbol_count,
   input  logic [15:0]          block_count,
@@ -45,7 +46,7 @@ module apb_regs
   input  logic                 index_event
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5446_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5446_0101;
 
   localparam int CONTROL_BITS = 3 + 4 * 4 + LOOP_BITS;
   localparam logic [CONTROL_BITS-1:0] CONTROL_DEFAULT = {
@@ -57,7 +58,7 @@ module apb_regs
     DEFAULT_INDEX_THRESHOLD
   };
 
-  localparam int STATUS_BITS = 1 + 32 + METRIC_BITS + 5 + 2 * LOOP_BITS + 16 + 16 + 32;
+  localparam int STATUS_BITS = 1 + 1 + 32 + METRIC_BITS + 5 + 2 * LOOP_BITS + 16 + 16 + 32;
 
   // Register offsets
   localparam logic [11:0] ADDRESS_ID                = 12'h000;
@@ -124,6 +125,7 @@ module apb_regs
   logic [STATUS_BITS-1:0] status_source;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   status_hold;
+  logic                   status_input_wait;
   logic [31:0]            status_symbol_count;
   logic [METRIC_BITS-1:0] status_best_metric;
   logic [4:0]             status_best_state;
@@ -198,7 +200,7 @@ module apb_regs
       ADDRESS_INDEX_THRESHOLD:   read_value[LOOP_BITS-1:0] = threshold_reg;
       ADDRESS_IRQ_ENABLE:        read_value[1:0] = irq_enable;
       ADDRESS_IRQ_STATUS:        read_value[1:0] = irq_status;
-      ADDRESS_STATUS:            read_value[0] = status_hold;
+      ADDRESS_STATUS:            read_value[1:0] = {status_input_wait, status_hold};
       ADDRESS_SYMBOL_COUNT:      read_value = status_symbol_count;
       ADDRESS_BEST_METRIC:       read_value = {11'd0, status_best_state, status_best_metric};
       ADDRESS_CARRIER_FREQ:      read_value = {{(32-LOOP_BITS){status_carrier_freq[LOOP_BITS-1]}}, status_carrier_freq};
@@ -392,6 +394,7 @@ module apb_regs
 
   // Snapshot the status and copy it into the APB domain
   assign status_source = {
+    input_wait,
     output_hold,
     symbol_count,
     best_metric,
@@ -416,6 +419,7 @@ module apb_regs
   );
 
   assign {
+    status_input_wait,
     status_hold,
     status_symbol_count,
     status_best_metric,

@@ -9,6 +9,7 @@ module symbol_sequencer (
   output logic        slot_run,
   output logic        slot_idle,
   output logic        stall_event,
+  output logic        input_wait,
   output logic [31:0] stall_count
 );
 
@@ -52,6 +53,7 @@ module symbol_sequencer (
       held_for_output <= 1'b0;
       stall_event     <= 1'b0;
       stall_count     <= '0;
+      input_wait      <= 1'b0;
     end else begin
       stall_event <= 1'b0;
       if (slot_last) begin
@@ -65,6 +67,8 @@ module symbol_sequencer (
         if (started && next_stall) begin
           stall_count <= stall_count + 32'd1;
         end
+        // Flag a counted slot that the input stage could not supply
+        input_wait <= started && !input_ready;
         if (output_hold && !held_for_output) begin
           stall_event <= 1'b1;
         end

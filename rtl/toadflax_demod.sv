@@ -52,6 +52,7 @@ module toadflax_demod
   logic       output_hold;
   logic       idle_request;
   logic       stall_event;
+  logic       input_wait;
   logic [31:0] stall_count;
 
   // Front end to trellis
@@ -148,6 +149,7 @@ module toadflax_demod
     .slot_run     (slot_run),
     .slot_idle    (slot_idle),
     .stall_event  (stall_event),
+    .input_wait   (input_wait),
     .stall_count  (stall_count)
   );
 
@@ -368,6 +370,7 @@ module toadflax_demod
     .index_threshold   (index_threshold),
     .output_hold       (output_hold),
     .stall_event       (stall_event),
+    .input_wait        (input_wait),
     .stall_count       (stall_count),
     .symbol_count      (symbol_count),
     .block_count       (block_count),

@@ -3,9 +3,15 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
 period_ns=12.82
+
+# Set BENCH_DIR for another build folder and BENCH_CASES for cases kept elsewhere
+build=${BENCH_DIR:-build/bench}
+cases=${BENCH_CASES:-tests/cases}
 mkdir -p "$build"
+
+# Stop windows of STATUS 0x3 on case workload, from the model's --hold-words 16,24,32
+windows="+hold_words=16 +stop_windows=17147:17148,17275:17276,17403:17404"
 
 # Runs, as they stand in the sign-off configuration
 runs=(
@@ -20,12 +26,23 @@ runs=(
   "+test=random_gaps +seed=2 +case=clean"
   "+test=reset_pulse"
   "+test=bit_order"
+  "+test=input_wait $windows"
+)
+
+# Parts of input_wait, which run alone only when named
+parts=(
+  "+test=identifier"
+  "+test=no_input"
+  "+test=input_starved"
+  "+test=input_resumed"
+  "+test=starved_reset"
+  "+test=hold_window $windows"
 )
 
 # Pick runs by name, as in: tb/run_bench.sh workload core_reset
 if [ $# -gt 0 ]; then
   selected=()
-  for run in "${runs[@]}"; do
+  for run in "${runs[@]}" "${parts[@]}"; do
     for want in "$@"; do
       case "$run" in
         "+test=$want"*) selected+=("$run") ;;
@@ -56,7 +73,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   # Drop the SRAM models' access messages, which sign-off turns off
   # shellcheck disable=SC2086
-  "$build/obj/toadflax_tb" $run "+period_ns=$period_ns" 2>&1 \
+  "$build/obj/toadflax_tb" $run "+cases=$cases" "+period_ns=$period_ns" 2>&1 \
     | grep -v -e ' Reading .*addr' -e ' Writing .*addr' > "$log"
   status=${PIPESTATUS[0]}
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
