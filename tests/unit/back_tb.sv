@@ -53,6 +53,7 @@ module back_tb;
   logic        idle_request;
   logic        stall_event;
   logic [31:0] stall_count;
+  logic        input_wait;
 
   // Trellis stand-in
   logic [63:0] decision_word;
@@ -126,6 +127,7 @@ module back_tb;
     .slot_run     (slot_run),
     .slot_idle    (slot_idle),
     .stall_event  (stall_event),
+    .input_wait   (input_wait),
     .stall_count  (stall_count)
   );
 
@@ -198,6 +200,7 @@ module back_tb;
     .timing_ki         (timing_ki),
     .index_threshold   (index_threshold),
     .output_hold       (output_hold),
+    .input_wait        (input_wait),
     .stall_event       (stall_event),
     .stall_count       (stall_count),
     .symbol_count      (symbol_count),
@@ -534,7 +537,7 @@ module back_tb;
   realtime snapshot_change = 0.0;
   int      snapshot_copies = 0;
 
-  logic [165:0] snapshot_seen;
+  logic [166:0] snapshot_seen;
   realtime      core_edge;
   realtime      apb_edge;
 
@@ -919,7 +922,7 @@ module back_tb;
     apb_rst_n = 1'b1;
     apb_idle(4);
     $display("checking the register map with the core in reset");
-    expect_read(ID, 32'h5446_0100, 1'b0);
+    expect_read(ID, 32'h5446_0101, 1'b0);
     expect_read(CTRL, CTRL_RESET, 1'b0);
     expect_read(CARRIER_GAIN, CARRIER_GAIN_RESET, 1'b0);
     expect_read(TIMING_GAIN, TIMING_GAIN_RESET, 1'b0);
@@ -937,7 +940,7 @@ module back_tb;
     expect_write(12'h01C, 32'h1, 1'b1);
     expect_write(12'h800, 32'h1, 1'b1);
     expect_write(ID, 32'h0, 1'b1);
-    expect_read(ID, 32'h5446_0100, 1'b0);
+    expect_read(ID, 32'h5446_0101, 1'b0);
     if (core_control() != control_of(CTRL_RESET, CARRIER_GAIN_RESET, TIMING_GAIN_RESET, THRESHOLD_RESET)) begin
       fail($sformatf("core control copy %011h not at defaults %011h", core_control(), control_of(CTRL_RESET, CARRIER_GAIN_RESET, TIMING_GAIN_RESET, THRESHOLD_RESET)));
     end
