@@ -38,7 +38,8 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) CELLS_DIR=$(CELLS) SDC_FILE=$(SDC_FUNC) NETLI
 
 .PHONY: all cells synth breakdown floorplan pdn scan place timing-place equivalence picture check-flow-fails \
         check-model check-units check-units-fails check-bench signoff-function signoff-early ci-flow signoff \
-        check-audit check-audit-fails check-floorplan check-floorplan-fails check-spares check-spares-fails ci clean FORCE
+        check-audit check-audit-fails check-floorplan check-floorplan-fails check-spares check-spares-fails ci clean FORCE \
+        check-steady-window check-steady-window-fails power-breakdown check-power-breakdown-fails
 
 all: place
 
@@ -298,6 +299,45 @@ signoff-early: $(LAYOUT)/4_place.def
 ci-flow: check-audit-fails check-audit timing-place check-floorplan check-floorplan-fails check-spares check-spares-fails \
   check-flow-fails check-used-spares-fails equivalence signoff-early
 
+# Steady window of the workload, against the configuration's [power] window
+WINDOW := $(BUILD)/steady_window
+
+check-steady-window:
+	python3 scripts/steady_window.py --build $(WINDOW) --config $(SIGNOFF_CONFIG)
+
+# The window check must reject a configuration whose window starts one cycle late
+check-steady-window-fails: check-steady-window
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(?m)^from_ns = ([0-9.]+)$$", lambda m: f"from_ns = {float(m.group(1)) + 12.82:.3f}", text), end="")' \
+	  $(SIGNOFF_CONFIG) > $(WINDOW)/late.toml
+	@if python3 scripts/steady_window.py --log $(WINDOW)/workload.log --config $(WINDOW)/late.toml > $(WINDOW)/late.out 2>&1; then \
+	  echo "check-steady-window-fails: FAIL, the check passed a window one cycle late"; exit 1; \
+	elif ! grep -q "FAIL, .* has \[power\] from_ns = .*, the run gives" $(WINDOW)/late.out; then \
+	  tail -3 $(WINDOW)/late.out; echo "check-steady-window-fails: FAIL, the check failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 FAIL $(WINDOW)/late.out; echo "check-steady-window-fails: PASS, the check rejected the late window"; \
+	fi
+
+# Power by cell kind and unit from the last sign-off run, which must add up to its power_mw
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_BASE ?=
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --config $(SIGNOFF_CONFIG) $(if $(POWER_BASE),--base $(POWER_BASE))
+
+# The breakdown must reject a table that lost the rows of the branch-metric unit
+check-power-breakdown-fails:
+	rm -rf $(BUILD)/power-faults && mkdir -p $(BUILD)/power-faults/run/power
+	cp $(POWER_RUN)/report.json $(BUILD)/power-faults/run/
+	grep -v '^u_bmu\.' $(POWER_RUN)/power/instances.tsv > $(BUILD)/power-faults/run/power/instances.tsv
+	@if python3 scripts/power_breakdown.py $(BUILD)/power-faults/run --config $(SIGNOFF_CONFIG) > $(BUILD)/power-faults/out.txt 2>&1; then \
+	  echo "check-power-breakdown-fails: FAIL, the breakdown passed a table without the branch-metric unit"; exit 1; \
+	elif ! grep -q "FAIL, the table sums to" $(BUILD)/power-faults/out.txt; then \
+	  tail -3 $(BUILD)/power-faults/out.txt; echo "check-power-breakdown-fails: FAIL, the breakdown failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 FAIL $(BUILD)/power-faults/out.txt; echo "check-power-breakdown-fails: PASS, the breakdown rejected the table without the unit"; \
+	fi
+
 # Everything from a clean checkout to GDS, and its sign-off with the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
@@ -308,10 +348,11 @@ signoff: final
 	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
 	$(MAKE) check-eco-load-fails check-used-spares-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) power-breakdown check-power-breakdown-fails || status=1; \
 	exit $$status
 
 # What CI runs
-ci: check-model check-units check-units-fails check-bench signoff-function ci-flow check-scan-shift check-reset-x
+ci: check-model check-units check-units-fails check-bench check-steady-window-fails signoff-function ci-flow check-scan-shift check-reset-x
 
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(LAYOUT) $(BUILD)/equivalence $(BUILD)/flow-stops

@@ -80,3 +80,10 @@ reason = "status snapshot held in the core domain, copied into the APB domain on
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 reason = "asynchronous resets, asserted at once and released through two-flop reset synchronizers in each clock; in the other clock each is caught by such a synchronizer and resampled by two more flops into a synchronous clear"
+
+# Steady window of the workload, from the first word of output block 2 to that of block 183,
+# the last block but one, as release 1.3's workload run gives them (scripts/steady_window.py,
+# run r24). Power is judged over these 46,336 cycles of running slots.
+[power]
+from_ns = 18762.070
+to_ns = 612789.590
