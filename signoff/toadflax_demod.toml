@@ -87,3 +87,9 @@ reason = "asynchronous resets, asserted at once and released through two-flop re
 [power]
 from_ns = 18762.070
 to_ns = 612789.590
+
+# Release 1.4's power target: at most 93% of release 1.3's 132.856 mW in the steady window
+# (run r24)
+[[goal]]
+figure = "power_mw"
+max = 123.556
