@@ -378,6 +378,15 @@ Each macro is used through port 0, one access a cycle. Port 1 is deselected.
 Read data is registered in the wrapper in the cycle after the read, by a register
 that the pipeline stall does not gate.
 
+The wrapper clocks its macro through a clock gate that opens only in cycles with an
+access, with ``scan_en`` on its test enable. The macro's view charges the same energy for
+every clock edge, selected or not, so an idle cycle costs as much as an access without
+the gate. In the steady part of the workload the sample memories are accessed in half the
+cycles, the decision memories in seven of eight and the output buffer in one of sixteen
+(runs record r25). The gate's enable is the access request that also drives the chip
+select, so it is timed like any other enable. Data, address and select inputs keep their
+timing to the macro's clock, which the tree balances with the registers around it.
+
 ================================  ===============================================
 Memory                            Accesses
 ================================  ===============================================

@@ -14,9 +14,19 @@ module sram_8x1024 (
   logic [7:0] unused_dout1;
   logic        read_pending;
   logic        capture_clk;
+  logic        macro_clk;
+
+  // Clock the macro only in cycles that access it. Its Liberty charges the same energy for
+  // every clk0 edge, selected or not.
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~request),
     .web0   (~write),
     .wmask0 (1'b1),
