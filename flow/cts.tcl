@@ -55,6 +55,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 puts "cts: [buffer_bare_ports $buffer_cell] ports buffered again after the repair"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.12
+source flow/recover.tcl
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $reports/cts_placement.rpt} message]} {
   stop_flow "check_placement: $message"

@@ -1,10 +1,13 @@
-# Load ECO on the routed design: nets whose driver carries more than its capacitance limit
+# Load ECO on the routed design: nets whose driver carries more than its capacitance limit,
+# and nets still over the slew limit
 # The timing ECO mends setup, hold and slew. A pin over its capacitance limit with a slew
 # inside it passes that ECO, and release 1.2's first closed layout had one: an SRAM data output
 # (u_sample_mem_a dout0[9]) carrying 30.1 fF against the view's 27.6 fF (run r20). Each such
 # net gets a buffer beside its driver that takes every load, so that the driver sees the
-# buffer's input alone. Only the new buffers move in legalization, and only the changed nets
-# are routed again.
+# buffer's input alone. The timing ECO's last round can also leave a net over the slew limit,
+# as the input of a buffer that splits a detoured net (0.80 ns against 0.75 ns, run r25): its
+# driver takes one size up. Only the new and resized cells move in legalization, and only the
+# changed nets are routed again.
 
 source flow/settings.tcl
 source flow/measure.tcl
@@ -54,12 +57,23 @@ proc capacitance_violators {} {
   dict keys $pins
 }
 
+# Pins over the slew limit at either corner in the functional mode
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+  set pins [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    dict set pins $pin 1
+  }
+  dict keys $pins
+}
+
 extract_corners
 set setup [worst_slack max slow]
 set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
 set over [capacitance_violators]
-puts "eco_load: [llength $over] pins over their capacitance limit, setup $setup ns, hold $hold ns"
-if {![llength $over]} {
+set slow_pins [slew_violators]
+puts "eco_load: [llength $over] pins over their capacitance limit, [llength $slow_pins] over the slew limit, setup $setup ns, hold $hold ns"
+if {![llength $over] && ![llength $slow_pins]} {
   puts "eco_load: nothing to mend"
   write_db $build/6_load.odb
   exit
@@ -67,6 +81,10 @@ if {![llength $over]} {
 
 # A buffer beside each driver, on the nearest row, taking all of the net's loads
 set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set touched [dict create]
@@ -98,7 +116,17 @@ foreach name $over {
   puts "eco_load: $name buffered by $load_buffer"
 }
 
-# Legalize the new buffers alone, then take the wires off the nets that changed
+# One size up for the drivers of the nets still over the slew limit
+if {[llength $slow_pins]} {
+  puts "eco_load: [size_slew_drivers 1] drivers of nets over the slew limit one size up"
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+  }
+}
+
+# Legalize the new and resized cells alone, then take the wires off the nets that changed
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
@@ -124,7 +152,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_load: [llength $new_cells] buffers placed, [dict size $touched] nets to route again"
+puts "eco_load: [llength $new_cells] buffers placed or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changes and mend the antennas that the new wires break
@@ -149,9 +177,7 @@ extract_corners
 set setup_now [worst_slack max slow]
 set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
 set over_now [capacitance_violators]
-without_straps {
-  set slews [report_slew eco_load]
-}
+set slews [llength [slew_violators]]
 puts "eco_load: after the buffers, [llength $over_now] pins over their capacitance limit, $slews over the slew limit, setup $setup_now ns, hold $hold_now ns"
 if {[llength $over_now] || $slews > 0 || $setup_now < min($setup, 0) - 0.005 || $hold_now < min($hold, 0)} {
   stop_flow "the load ECO left pins over a limit or made timing worse"
