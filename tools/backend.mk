@@ -23,8 +23,8 @@ finish: $(LAYOUT)/7_final.odb
 gds: $(LAYOUT)/final.gds
 
 # Clock trees, then setup and hold repair
-$(LAYOUT)/5_cts.odb: flow/cts.tcl $(BACKEND_COMMON) $(LAYOUT)/4_place.def
-	$(call logged,$(BACKEND_ENV) $(LAYPNR) -exit flow/cts.tcl,$(LAYOUT)/cts.log,^(cts|clock_report|FLOW)|LPN-0116|CTS-0901)
+$(LAYOUT)/5_cts.odb: flow/cts.tcl flow/recover.tcl $(BACKEND_COMMON) $(LAYOUT)/4_place.def
+	$(call logged,$(BACKEND_ENV) $(LAYPNR) -exit flow/cts.tcl,$(LAYOUT)/cts.log,^(cts|recover|clock_report|FLOW)|LPN-0116|CTS-0901)
 
 # Global route, antenna repair and detailed route
 $(LAYOUT)/6_route.odb: flow/route.tcl $(BACKEND_COMMON) $(LAYOUT)/5_cts.odb

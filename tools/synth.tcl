@@ -54,7 +54,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # skew, wires and scan take from the branch-metric paths
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 
-synthesize -stages $out/stages
+# The draw decides where global placement puts the units. Of the four draws of these sources,
+# seed 0 packed the ACS array and the register exchange into the south-west corner (3,092
+# router markers), and seeds 2 (which -tries 4 rates best) and 3 left a traceback register 254
+# and 280 um from the nearest spare cluster. Seed 1 routes clean within the spares' reach (run r25).
+synthesize -stages $out/stages -seed 1
 report_results
 write_hints $out/hints
 
