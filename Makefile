@@ -346,7 +346,7 @@ signoff: final
 	status=0; \
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(LAYOUT)/final.v || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLISTS="$(SYNTH)/$(TOP).v $(LAYOUT)/final.v" || status=1; \
-	$(MAKE) check-eco-load-fails check-used-spares-fails || status=1; \
+	$(MAKE) check-eco-load-fails check-eco-load-route-fails check-used-spares-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) power-breakdown check-power-breakdown-fails || status=1; \
 	exit $$status
