@@ -4,7 +4,8 @@ Toadflax-DEMOD design review
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it. Rows R14 to R18 come from the same kind of review of the
 branch-metric unit's change for release 1.1 (run r17), and rows E1 to E5 from the review
-of the metal-only change of release 1.3. The sources now carry that change, so the stage,
+of the metal-only change of release 1.3. Rows P1 to P3 come from the review of the plan's
+power recovery for release 1.4. The sources now carry that change, so the stage,
 configuration and checks that rows E2 to E5 name (``make check-eco-scan-shift-fails``,
 ``make check-base-fails``) stand in release 1.3's release commit 5248d8b, and main keeps
 only the used-spare options of the scan-shift and spare checks, with ``make
@@ -300,6 +301,47 @@ last column names the check exactly, and says where a check is not yet in place.
      - The base check passes on a rebuild of release 1.2 (runs r22 and r23) and
        ``make check-base-fails`` shows it failing on a DEF with one via changed, a
        DEF with one wire end moved and a GDS with one shape moved.
+   * - P1
+     - The workload is 52,381 core cycles, of which 48,012 are running slots. The
+       other 4,369 (reset, register checks, the drain) hold every idle, held or
+       starved cycle, so gating that acts only there lowers the whole run's
+       ``power_mw`` while sustained power stays as it was.
+     - serious
+     - The target is judged over the steady window, from the first word of output
+       block 2 to that of the last block but one, set as ``[power] from_ns`` and
+       ``to_ns`` from release 1.3's run, and release 1.3's layout is measured again
+       over it. The whole run's figure is recorded beside it.
+     - Sign-off's power check over the window on release 1.3's layout and on each
+       trial (runs r24 and r25) and the goal on ``power_mw``; ``make
+       check-steady-window`` holds the configuration to the run's times and fails on
+       a window one cycle late (``make check-steady-window-fails``).
+   * - P2
+     - After an index repeat the idle slot's select and projection feed the repeated
+       symbol's first two ACS cycles, so branch-metric inputs held still in idle
+       slots give 64 of its 128 branch metrics from stale selects, and a traceback
+       held during an output hold breaks R8.
+     - serious
+     - Data gating is limited to cycles of running slots whose result is not taken;
+       idle slots keep the select and projection, and the traceback keeps its port
+       during a hold.
+     - No data gating was added: the branch metrics are taken in every cycle of a
+       running slot, and the correlators' inputs already change once a slot. The
+       memory clock gates open on every access request, whatever the slot. Bench runs
+       ``wrong_index`` and ``backpressure`` and the trellis unit testbench pass on
+       release 1.4's RTL.
+   * - P3
+     - ``make ci`` ended with the metal-only change's function checks, which apply
+       its patches and run its configuration; on the folded sources the patches fail
+       and the removed configuration ends in SIGNOFF ERROR. Once release 1.3's
+       testbench is locked, every landing before the fold fails the lock check.
+     - moderate
+     - The fold lands as one change with the removal of the metal-only machinery from
+       the build and CI; the sequencer's unit testbench and its faulty copies join
+       the unit tests.
+     - CI on the fold's landing (``bash .ci/run`` on a clean clone). The back-end unit
+       testbench, which no check had run on release 1.3's patched RTL, still read
+       the old ID and a 166-bit snapshot; it was brought to the folded map in the
+       same landing.
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty

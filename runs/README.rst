@@ -13,7 +13,9 @@ R12, run r07), and for release 1.1 in the branch-metric unit alone (design revie
 R18, run r17), frozen again at commit 87517df. Releases 1.0 and 1.1 kept the first outline.
 Release 1.2 freezes the outline that the floorplan script solves for the netlist of
 87517df: a core of 1973.86 x 1517.76 um and a die of 1994.10 x 1539.52 um (48.06%, run
-r20).
+r20). The RTL changed after that freeze for release 1.4 alone: release 1.3's register map was
+folded into the sources (run r24) and each SRAM macro got a clock gate (run r25), in the same
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +276,24 @@ r20).
      - --
      - 0 router, 0 DRC
      - 889,563
+   * - `r24`_ power baseline: release 1.3 and the folded sources over the steady window
+     - 4144123 (release 1.3), cf70ea6 (fold)
+     - power check only
+     - +0.344 (flow, fold)
+     - 0.000
+     - --
+     - --
+     - 0 router
+     - --
+   * - `r25`_ power recovery trials: sizing, SRAM clock gates, clock tree, synthesis draws
+     - 30e669e to da66295 (trials)
+     - power, slack and electrical checks
+     - +0.456 (sign-off, g1)
+     - 0.000
+     - +0.062 fast (g1)
+     - 93,784 tracks (g1)
+     - 0 router
+     - --
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -298,3 +318,5 @@ r20).
 .. _r21: r21_release_1_2.rst
 .. _r22: r22_metal_only_change.rst
 .. _r23: r23_release_1_3.rst
+.. _r24: r24_power_baseline.rst
+.. _r25: r25_power_recovery.rst

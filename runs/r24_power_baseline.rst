@@ -104,18 +104,21 @@ The folded sources (commit cf70ea6, with the window in the configuration) were s
 (72,474 cells, as release 1.3's patched RTL) and laid out with the released flow on 8
 threads, in a build folder of their own (``make THREADS=8 final``), and measured the same way:
 
-====================  ===========  ===========  ===========  ===========
-Figure (mW)           Window, 1.3  Window, fold Whole, 1.3   Whole, fold
-====================  ===========  ===========  ===========  ===========
-``power_mw``          132.856      133.457      126.692      127.270
-``macro_power_mw``    46.371       46.365       46.362       46.356
-clock                 12.050       11.490       11.353       10.838
-sequential            19.633       19.646       18.076       18.087
-combinational         54.802       55.956       50.901       51.989
-====================  ===========  ===========  ===========  ===========
+====================  ============  ============  ============  ============
+Figure (mW)           Window, 1.3   Window, fold  Whole, 1.3    Whole, fold
+====================  ============  ============  ============  ============
+``power_mw``          132.856       133.457       126.692       127.270
+``macro_power_mw``    46.371        46.365        46.362        46.356
+clock                 12.050        11.490        11.353        10.838
+sequential            19.633        19.646        18.076        18.087
+combinational         54.802        55.956        50.901        51.989
+====================  ============  ============  ============  ============
 
 The folded layout reads 0.45% above release 1.3 in the window and 0.46% over the whole run:
 logic +1.14 mW (the branch-metric unit +0.79 and the ACS array +0.53) and the clock tree
 -0.49 mW. The netlists differ (release 1.3 is release 1.2's netlist with 11 spares wired in,
 the fold a new synthesis of the same function), and so do their placements and trees. The
-spread of the flow itself on one netlist is given in run r25.
+flow itself has no spread on one netlist: laid out again with 4 threads through placement,
+the fold gave the same DEF byte for byte and the same figures (run r25). The 0.45% is
+therefore the spread between two syntheses and layouts of one function; releases 1.1 and 1.2,
+two layouts of one netlist in two outlines, both read 126.7 mW over the whole run (run r21).
