@@ -10,6 +10,31 @@ The flow repeats exactly: the folded netlist laid out with 4 threads through pla
 the DEF of the 8-thread run byte for byte, and the same 133.457 mW. Layouts of one function
 differ only through the netlist: the fold's new synthesis read 0.45% above release 1.3.
 
+Measures
+--------
+
+Each measure was chosen from run r24's breakdown. The table gives the consumer it acts on,
+and the saving and cost as estimated from that breakdown before its trial:
+
+==========================  ===============================  ============  ==============================
+Measure                     Consumer (r24, window)           Expected      Cost
+==========================  ===============================  ============  ==============================
+SRAM clock gates            the SRAMs' Liberty clock energy  5.3 mW, from  one gate a macro; a later
+                            (10.4 mW), paid in idle cycles   ``csb0``'s    macro clock; the enable timed
+                                                             activity      as the chip select is
+sizing down after repair    logic with slack to spare:       2 to 3 mW     setup margin down to the
+                            internal power and input pins                  stage's 0.1 ns, slews up to
+                            of upsized cells (logic 55.9)                  0.55 ns, 3 to 5% less area
+placement without kept      19,727 ``rebuffer`` cells        up to 5 mW    timing closure left to the
+repairs                     (22 mW with their nets)                        placement stage
+smaller clock-tree leaves   511 ``clkbuf_16`` leaves (3.3    1.5 to 2 mW   skew and latency of the tree
+                            mW internal)
+data gating                 branch-metric logic (30.2 mW)    none found    --
+==========================  ===============================  ============  ==============================
+
+The branch metrics are taken in every cycle of a running slot, and the correlators' inputs
+already change once a slot, so no running-slot result that is not taken was found to gate.
+
 Trials
 ------
 
