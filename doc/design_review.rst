@@ -328,7 +328,8 @@ last column names the check exactly, and says where a check is not yet in place.
        running slot, and the correlators' inputs already change once a slot. The
        memory clock gates open on every access request, whatever the slot. Bench runs
        ``wrong_index`` and ``backpressure`` and the trellis unit testbench pass on
-       release 1.4's RTL.
+       release 1.4's RTL (sign-off's bench, 16 of 16, and netlist simulation, 24 of
+       24, in run r26).
    * - P3
      - ``make ci`` ended with the metal-only change's function checks, which apply
        its patches and run its configuration; on the folded sources the patches fail

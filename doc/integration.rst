@@ -5,29 +5,31 @@ Toadflax-DEMOD is delivered as a hard block for the ground receiver chip, one pe
 between the digital down-converter (west) and the LDPC decoder (east). This page is
 for you if you place the block, close timing to it, or connect its test ports.
 
-These notes give release 1.3: release 1.2's layout with one functional change made in the
-metal layers alone, the changed layout of commit 4144123, released from commit 5248d8b (tag
-``release-1.3``) and signed off from an empty build folder (run r23). The
-previous release, 1.2, is the layout of commit a35e313, released from commit 45d0720. Release
-1.1 is the layout of commit dcc2015, released from commit 0449bb2.
+These notes give release 1.4, a new full-layer revision in release 1.3's outline: the layout
+of commit ca51b3c, released from the commit tagged ``release-1.4``, built and checked from
+an empty build folder (run r26). Release 1.4 is not signed off: its sign-off passed every
+check but the goals, where release 1.4's power goal (7% under release 1.3 in the workload's
+steady window) is open, and the block is released with it open (Power). The previous
+release, 1.3, is release 1.2's layout changed in the metal layers alone, the changed layout
+of commit 4144123, released from commit 5248d8b. Release 1.2 is the layout of commit
+a35e313, released from commit 45d0720, and release 1.1 the layout of commit dcc2015,
+released from commit 0449bb2.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-For firmware, STATUS[1] is new and reads 1 while the last symbol slot that the core decided
-was lost for want of samples, and ID reads 0x54460101, whose low byte is the revision of the
-register map (*Toadflax-DEMOD interface*, sections "Status" and "Identifier"). Every other
-register reads as in release 1.2. At symbol rates below the maximum STATUS[1] is set in
-ordinary operation, so read it as a sign that the core runs ahead of its input.
+For firmware nothing changes: the registers are release 1.3's, and ID reads 0x54460101,
+whose low byte is the revision of the register map (*Toadflax-DEMOD interface*, sections
+"Status" and "Identifier"). STATUS[1] reads 1 while the last symbol slot that the core
+decided was lost for want of samples; at symbol rates below the maximum it is set in
+ordinary operation.
 
 For you as integrator, the ports, the pin shapes and positions, the outline, the power grid
-and the timing budgets are those of release 1.2, and no cell was added, removed or moved.
-The change rewires 11 spare cells and two pins of the register file and routes the touched
-nets again, so the masks that differ from release 1.2 are those of li1, mcon, met1, via,
-met2, via2, met3, via3 and met4; li1 changes only where the router lands on a cell's pin.
-The base layers, via4 and met5 are unchanged, which the sign-off's frozen check shows. Two
-scan chains are one and two flops longer (Test), and the clock arrivals below are this
-layout's.
+and the timing budgets are those of release 1.3, and every mask is new: the block was
+synthesized and laid out again. Each SRAM macro now has a clock gate, so its clock runs only
+in cycles that access it, and many logic cells are smaller. No spare cell is used, so all
+1,003 are free. The clock arrivals and chain lengths below are this layout's, and the power
+is lower (Power).
 
 Views
 -----
@@ -143,18 +145,18 @@ Kind        Instances  Cells
 ==========  =========  ==========================================================
 tap         19,604     ``tapvpwrvgnd_1``
 tie         249        ``conb_1``, 59 of them the spare clusters' tie cells
-fill        24,063     ``fill_*``
-decap       49,054     ``decap_*``
-clock       4,239      clock buffers and inverters, clock gates and their copies
-hold/delay  56         ``dlygate4sd3_1``
-antenna     365        ``diode_2``, 196 of them beside the SRAM inputs
-scan flop   8,030      ``sdf*``, ``sedf*``: 7,912 on the chains and 118 spares
-buffer      25,635     ``buf_*``, ``inv_*``, 236 of them spares
-logic       57,414     every other approved cell, 590 of them spares
+fill        23,862     ``fill_*``
+decap       48,583     ``decap_*``
+clock       5,286      clock buffers and inverters, clock gates and their copies
+hold/delay  87         ``dlygate4sd3_1``
+antenna     391        ``diode_2``, 194 of them beside the SRAM inputs
+scan flop   8,033      ``sdf*``, ``sedf*``: 7,915 on the chains and 118 spares
+buffer      27,286     ``buf_*``, ``inv_*``, 236 of them spares
+logic       57,620     every other approved cell, 590 of them spares
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of run r23, which has 188,715 instances and none outside the
+The table gives the final DEF of run r26, which has 191,007 instances and none outside the
 list.
 
 Placement and pins
@@ -221,17 +223,61 @@ SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
 of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
-the following in run r23, as in release 1.2, so the chip grid may drop 2.8% at the straps:
+the following in run r26, so the chip grid may drop 2.8% at the straps:
 
 ======  ===========  =======
 Rail    Worst drop   Share
 ======  ===========  =======
-VPWR    2.60 mV      0.14%
-VGND    2.86 mV      0.16%
+VPWR    2.54 mV      0.14%
+VGND    2.65 mV      0.15%
 ======  ===========  =======
 
-These drops and the block's 127 mW at the typical corner are estimates, because the SRAMs'
-power is taken as 6 mW each from their typical views.
+These drops and the block's power are estimates, because the SRAMs' power is taken as 6 mW
+each from their typical views. At the typical corner, with sign-off's workload run, the block
+takes 128.052 mW in the steady window (output blocks 2 to 183, 46,336 cycles of running slots)
+and 121.457 mW over the whole run, which also holds reset, register checks and the drain
+(release 1.3: 132.856 and 126.692 mW). Budget the steady figure for sustained decoding. By cell
+kind and by unit, in the steady window (run r26, against release 1.3 in run r24):
+
+=========================  =========  =========  =========
+Cell kind                   1.3 (mW)   1.4 (mW)     Change
+=========================  =========  =========  =========
+clock buffers and nets        11.019     10.768     -0.251
+clock gates                    1.032      1.195     +0.163
+flops                         19.629     19.717     +0.088
+logic                         54.741     55.201     +0.460
+hold buffers                   0.060      0.086     +0.026
+SRAMs, 6 mW each included     46.371     41.085     -5.286
+spares                         0.004      0.000     -0.004
+=========================  =========  =========  =========
+Total                        132.856    128.052     -4.804
+=========================  =========  =========  =========
+
+==============================  =========  =========  =========
+Unit                             1.3 (mW)   1.4 (mW)     Change
+==============================  =========  =========  =========
+top level                          36.654     37.588     +0.934
+``u_bmu``                          30.238     30.652     +0.414
+``u_acs_array``                     8.693      8.614     -0.079
+``u_sample_mem_a``, ``_b``         16.547     14.356     -2.191
+``u_decision_mem_lo``, ``_hi``     15.372     15.049     -0.323
+``u_out_mem_lo``, ``_hi``          14.964     12.229     -2.735
+``u_input``                         5.285      4.692     -0.593
+``u_regex``                         1.972      1.903     -0.069
+``u_loops``                         1.549      1.494     -0.055
+``u_traceback``                     1.067      0.961     -0.106
+other units                         0.515      0.516     +0.001
+==============================  =========  =========  =========
+Total                             132.856    128.052     -4.804
+==============================  =========  =========  =========
+
+The rows are rounded, so a column may miss its total by a few microwatts. "Other units" are
+``u_regs``, ``u_out_fifo``, ``u_sequencer`` and ``u_core_reset_sync``, and a memory's row
+holds its macro, its clock gate and its interface registers. "Top level" holds the cells
+that the flow adds (repair and tree buffers, tie cells), which carry no unit in their names,
+and a driver's figure holds the switching of the net it drives, so the clock row holds the
+tree's wires and the flops' clock pins. The SRAMs' Liberty power is paid for every clock edge
+that reaches them; their clock gates cut it by 5.3 mW.
 
 Clocks and resets
 -----------------
@@ -239,31 +285,34 @@ Clocks and resets
 ``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
 assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
 5% derate on cells and wires. The block's clock trees give these arrivals at the register
-clock pins in run r23 (ns, from the clock pin, derates included):
+clock pins in run r26 (ns, from the clock pin, derates included):
 
 =========  ==============  =====  =====  =====  =====
 Clock      Corner          Min    Mean   Max    Skew
 =========  ==============  =====  =====  =====  =====
-core_clk   ss_100C_1v60    3.870  4.006  4.261  0.392
-core_clk   tt_025C_1v80    2.111  2.216  2.360  0.249
-core_clk   ff_n40C_1v95    1.359  1.433  1.521  0.162
-apb_clk    ss_100C_1v60    1.604  1.627  1.705  0.101
-apb_clk    tt_025C_1v80    0.865  0.879  0.917  0.052
-apb_clk    ff_n40C_1v95    0.567  0.577  0.603  0.036
+core_clk   ss_100C_1v60    3.966  4.265  4.629  0.663
+core_clk   tt_025C_1v80    2.199  2.359  2.540  0.341
+core_clk   ff_n40C_1v95    1.433  1.530  1.646  0.213
+apb_clk    ss_100C_1v60    1.594  1.652  1.674  0.080
+apb_clk    tt_025C_1v80    0.857  0.892  0.908  0.051
+apb_clk    ff_n40C_1v95    0.562  0.588  0.600  0.038
 =========  ==============  =====  =====  =====  =====
 
-The copy spare of release 1.3 made the ``apb_clk`` figures up to 4 ps later than release
-1.2's; the ``core_clk`` figures did not move.
+The ``core_clk`` mean is 0.26 ns later at ss than in release 1.3 (4.006 ns) and the skew
+0.27 ns wider (0.392 ns); the ``apb_clk`` mean is 25 ps later (1.627 ns). The Liberty views
+carry the new latencies.
 
-Of the 7,646 registers of the core tree 97% sit behind clock gates, and every branch is
+Of the 7,648 registers of the core tree 97% sit behind clock gates, and every branch is
 balanced to the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
 came out at 5.83 ns mean at ss with 0.76 ns of skew (run r15). Release 1.1 drops the bound,
-which its smaller branch-metric unit allows (run r18), and release 1.2 builds it with the same
-settings (run r21); the spare flops have their clock tied low and are no sinks of it, but for
-the three that release 1.3 uses, which hang on the clock nets of the registers they join. The skew above the tree's own 0.3 ns
-comes from capture registers that the layout's last step clocks later on purpose, and from
-the tree's useful skew. Balance your own clock tree to the mean arrival at the corner you close at, because
-the port budgets count from it.
+which its smaller branch-metric unit allows (run r18), and releases 1.2 and 1.4 build it with
+the same settings (runs r21 and r26). The spare flops have their clock tied low and are no
+sinks of it. The layout's own report gives the core tree 0.28 ns of skew at ss after the
+clock-tree stage and 0.68 ns on the final layout (run r26); the rest comes from the routed
+clock wires and from the six clock nets that the layout's last step split by a buffer to
+bring their pins' slew under 0.22 ns, and the run did not separate the two. Each SRAM's
+clock now passes a clock gate. Balance your own clock tree to the mean arrival at the corner
+you close at, because the port budgets count from it.
 
 Each clock has its own reset, ``rst_n`` and ``apb_rst_n``, asserted asynchronously and
 released inside the block through two-flop synchronizers. You may reset either domain alone,
@@ -308,17 +357,12 @@ domain:
 ======  ========  ========
 Chain   Clock     Flops
 ======  ========  ========
-0       clk       955
-1       clk       958
-2, 3    clk       956 each
-4       clk       955
-5 to 7  clk       956 each
+0 to 7  clk       956 each
 8       apb_clk   267
 ======  ========  ========
 
-Release 1.3 adds the two spare flops of ``input_wait`` and its snapshot to chain 1 (956 in
-release 1.2) and the spare flop of its APB copy to chain 8 (266), each right after the
-register whose logic it joins, so that no chain crosses a clock domain.
+The chains hold release 1.4's 7,915 flops, ``input_wait`` and its snapshot and copy among
+them, and no spare flop (run r26).
 
 ``scan_en`` turns every clock gate on, and ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in
@@ -338,19 +382,23 @@ input transition of 0.04 ns. Every setup, hold and access figure through an SRAM
 slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
 and is an estimate until the memories are characterized. The layout holds the address and
 mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
-transitions at the slow corner in run r23, over the six macros (``reports/sram_pins.txt``
+transitions at the slow corner in run r26, over the six macros (``reports/sram_pins.txt``
 in the views gives each macro):
 
 ==========================  ========  ===========
 Pins                        Limit     Worst
 ==========================  ========  ===========
-``addr0``                   0.2 ns    0.128 ns
+``addr0``                   0.2 ns    0.166 ns
 ``wmask0``                  0.2 ns    0.001 ns
-``din0``                    0.75 ns   0.605 ns
-``csb0``                    0.75 ns   0.408 ns
-``web0``                    0.75 ns   0.442 ns
-``clk0``                    0.75 ns   0.104 ns
+``din0``                    0.75 ns   0.549 ns
+``csb0``                    0.75 ns   0.363 ns
+``web0``                    0.75 ns   0.367 ns
+``clk0``                    0.75 ns   0.157 ns
 ==========================  ========  ===========
+
+Each macro's ``clk0`` now comes from its own clock gate, which lets the clock through only in
+a cycle that reads or writes the macro (the chip select's cycle), with ``scan_en`` on its
+test enable.
 
 Spare cells
 -----------
@@ -360,7 +408,7 @@ of function can be made in the metal layers alone. Each cluster holds two ``sdfr
 each of ``inv_2``, ``buf_2``, ``nand2_2`` and ``nor2_2``, one each of ``and2_2``,
 ``or2_2``, ``mux2_2``, ``xor2_1``, ``a21oi_1`` and ``o21ai_1``, and a ``conb_1`` tie cell, on
 two rows. The clusters stand on a 12 x 8 grid over the core, off the macros and their halos,
-and every register of the block lies within 250 um of one (186 um at most in this layout).
+and every register of the block lies within 250 um of one (184 um at most in this layout).
 A drive-2 spare reaches that far without a repeater at the design's 0.75 ns slew limit.
 
 Every input of a cluster, the flops' clock, reset, scan and data pins included, is tied to
@@ -373,19 +421,9 @@ spare with its place, and ``make views`` writes it only after
 ``scripts/spare_inventory.py`` has found every planned spare present, fixed where it was
 planned, tied and unused. The cells are named ``spare_cCOLUMN_rROW_CELL_N``.
 
-Release 1.3 uses 11 of them, in the two clusters nearest the sequencer and the register file,
-and their tie cells' ``HI`` outputs hold the reset pins of two used flops:
-
-=================  ================================================================
-Cluster            Spares used
-=================  ================================================================
-``spare_c1_r1``    ``sdfrtp_2`` (2), ``inv_2``, ``nor2_2``, ``mux2_2``, ``and2_2``
-``spare_c1_r0``    ``sdfrtp_2``, ``inv_2``, ``mux2_2``, ``a21oi_1``, ``and2_2``
-=================  ================================================================
-
-The other 992 are still tied and unused. On the release commit ``make views`` writes the
-inventory of those only, after checking that the used spares are wired as the change's
-report says.
+Release 1.3 used 11 of them on release 1.2's layout. Release 1.4 carries that function in
+its own logic, so it uses none, and ``make views`` writes the inventory of all 1,003 after
+checking that each is present, fixed where planned, tied and unused.
 
 What is not signed off
 ----------------------
@@ -395,9 +433,11 @@ What is not signed off
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
 * The timing models are written in mode ``func`` only, and leave out exceptions with
-  ``-through`` or ``-to``. The read-back finds them from 0.141 ns more pessimistic than
-  flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.016 ns
-  more optimistic at one port (run r23).
+  ``-through`` or ``-to``. The read-back finds them from 0.161 ns more pessimistic than
+  flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.019 ns
+  more optimistic at one port (run r26).
+* Release 1.4's power goal, 7% under release 1.3 in the workload's steady window, is open:
+  128.052 mW against 123.556 mW.
 * The mode SDCs set the port budgets through a helper of the sign-off command.
   ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer
   read them, with reference clock pins in place of the helper.

@@ -294,6 +294,15 @@ outline.
      - 93,784 tracks (g1)
      - 0 router
      - --
+   * - `r26`_ release 1.4: sign-off from an empty build, release bars, views
+     - ca51b3c built, release-1.4 released
+     - whole sign-off (power goal open), release bars, views
+     - +0.456 (sign-off)
+     - 0.000
+     - +0.062 fast, +0.388 slow
+     - --
+     - 0 router, 0 DRC
+     - 896,475
 
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -320,3 +329,4 @@ outline.
 .. _r23: r23_release_1_3.rst
 .. _r24: r24_power_baseline.rst
 .. _r25: r25_power_recovery.rst
+.. _r26: r26_release_1_4.rst

@@ -10,65 +10,73 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is release 1.3's `final.png`, scaled to 640 pixels (run r23).
+The picture is release 1.4's `final.png`, scaled to 640 pixels (run r26).
 
-**Release 1.3** is release 1.2's layout with one functional change made in the metal layers
-alone: STATUS[1], "waiting for samples", and the register map's new identifier 0x54460101,
-whose low byte is the revision of the register map. The change was a scripted stage on
-release 1.2's routed database. Release 1.3 is the changed layout of commit 4144123, released
-from commit 5248d8b (tag `release-1.3`), which adds only documents and the recorded figures.
-It uses 11 of the 1,003 spare cells and adds, removes and moves no cell. On a fresh clone
-with an empty build folder, `make signoff` rebuilt release 1.2 (its layout matched the
-released one by the base check), made the change and gave SIGNOFF PASS for both layouts, the
-release sign-off of the change gave SIGNOFF PASS, and `make views` built and read back every
-view of the changed layout with the spare inventory (run r23).
+**Release 1.4** is a new full-layer revision in the frozen outline. Its sources carry release
+1.3's function (STATUS[1] and ID 0x54460101) and spend less power: each SRAM macro is clocked
+only in cycles that access it, and the flow sizes cells down after the clock tree where
+they have slack to spare. It is the layout of commit ca51b3c, released from the commit
+tagged `release-1.4`, which adds only documents and the recorded figures.
 
-The sources on main now carry release 1.3's function, with the same register map (ID
-0x54460101), so `make` builds it into a layout of its own instead of changing release 1.2's.
-Release 1.4, a power-recovery revision of the full layout in the same outline, is being
-prepared. Until it is signed off, the figures on this page are release 1.3's.
+Release 1.4 is **not signed off**, because its power goal is open. On a fresh clone with an
+empty build folder `make signoff` gave SIGNOFF OPEN: 27 checks passed, and the goals check
+passed two of its three items and left `power_mw` open, which `signoff/pending` lists. The
+project's own checks passed with it (run r26). It is released with the power target open,
+since it passes every other check and spends less power than release 1.3.
 
-For firmware, STATUS[1] is new in release 1.3, and ID reads 0x54460101 (0x54460100 in
-releases 1.0 to 1.2). For the chip's integrator, release 1.3 changed no pin, outline, power
-or budget, and its masks of li1, mcon and met1 to met4 with their vias differ from release
-1.2, while the base layers, via4 and met5 do not. The [integration notes](doc/integration.rst)
-give the details and the new chain lengths.
+The power target is **open**. In the workload's steady window the block reads 128.052 mW at
+the typical corner, 3.62% under release 1.3's 132.856 mW, against the 7% (123.556 mW) that
+release 1.4 set out to recover. The goal stands in the configuration and its row in
+`signoff/pending` gives the best figure and what limits it; the
+[runs record](runs/README.rst) has the attempts (runs r24 and r25). Every other target holds.
 
-The previous release, 1.2, is the layout of commit a35e313, released from commit 45d0720
-(runs r20 and r21). It is release 1.1's netlist in its own 48% outline with the spare
-cells; release 1.1 is the layout of dcc2015, released from 0449bb2, and release 1.0 the
-layout of 25a7125, released from 6b330eb.
+For firmware nothing changes from release 1.3: the same registers and ID 0x54460101, whose
+low byte is the revision of the register map. For the chip's integrator the pins, their
+places, the outline, the power grid and the timing budgets are those of release 1.3, and
+every mask is new; no spare cell is used, so all 1,003 are free again. The
+[integration notes](doc/integration.rst) give the power breakdown, the new clock arrivals and
+the chain lengths.
 
-Release 1.3 is **signed off**: the whole sign-off of its layout from an empty build folder
-gave SIGNOFF PASS with 30 checks passed, among them equivalence with the synthesized RTL of
-the change, the comparison with that RTL and the frozen check against release 1.2, and the
-project's own scan-shift, four-state reset, cell-audit, hold-share and spare checks passed
-with it. The table gives each target of the requirements against that run; the
-[runs record](runs/README.rst) has the run behind each figure.
+Release 1.3 is release 1.2's layout with the same function made in the metal layers alone,
+the changed layout of commit 4144123, released from commit 5248d8b (run r23). Release 1.2 is
+the layout of commit a35e313, released from commit 45d0720 (runs r20 and r21), release 1.1
+the layout of dcc2015, released from 0449bb2, and release 1.0 the layout of 25a7125,
+released from 6b330eb.
 
-| Target | Limit | Measured, release 1.3 (run r23 unless named) |
+Power, typical corner, from sign-off's power check (estimates: the SRAMs have typical views
+only, and each carries a fixed 6 mW):
+
+| Workload | Release 1.3 (run r24) | Release 1.4 (run r26) |
 |---|---|---|
-| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.275 ns slack (release 1.2: +0.275) |
-| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.369, +0.191, +0.095 ns (release 1.2: +0.371, +0.192, +0.094) |
-| Scan shift, both clocks at 25 MHz | 40 ns | +10.55 ns setup (release 1.2: +10.67), hold as above |
-| Clock-pin slew at tt | 150 ps | 126 ps |
+| Steady window, output blocks 2 to 183 (46,336 cycles) | 132.856 mW | 128.052 mW |
+| Whole run (52,381 cycles; the configuration without the window) | 126.692 mW | 121.457 mW |
+
+The table gives each target of the requirements against run r26.
+
+| Target | Limit | Measured, release 1.4 (run r26) |
+|---|---|---|
+| Core clock, ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns | +0.456 ns slack (release 1.3: +0.275) |
+| Hold at ss, tt and ff, 50 ps uncertainty | 0 ns | +0.388, +0.142, +0.062 ns (release 1.3: +0.369, +0.191, +0.095) |
+| Scan shift, both clocks at 25 MHz | 40 ns | +10.86 ns setup (release 1.3: +10.55), hold as above |
+| Clock-pin slew at tt | 150 ps | 131 ps (release 1.3: 126) |
 | Sustained decided-bit rate | 39.0 Mbit/s | 39.002 Mbit/s, no stalled slot (testbench run `test=workload`) |
 | Carrier loop latency | 56 cycles | 54 cycles (front-end unit testbench) |
-| Cells (specification's ceiling) | 76,000 | 72,474 synthesized from release 1.3's RTL (72,679 for release 1.2, run r17) |
-| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3005; 48.06% entering placement (48.67% with the spares, run r21) |
+| Cells (specification's ceiling) | 76,000 | 73,066 synthesized (release 1.3's netlist: 72,474) |
+| Aspect ratio, starting utilization | 1.3:1, 48% | 1.3005; 48.16% entering placement (48.76% with the spares) |
 | Outline | fixed at RTL freeze | die 1994.10 x 1539.52 um (3,069,957 um2 against the locked 3,070,000), core 1973.86 x 1517.76 um, unchanged |
-| Pin sides | sample west, bits east, APB and scan south | as required, unchanged from release 1.2 |
-| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes; via4 and met5 unchanged from release 1.2 |
-| Static IR drop per rail, 6 mW per SRAM | 3% | 0.14% VPWR, 0.16% VGND (estimate: typical SRAM views) |
-| Hold buffers | under 8% of cell area | 0.15% |
-| Cells outside the approved list | 0 | 0 in release 1.2's synthesized, placed and routed netlists and in release 1.3's netlist and DEF |
+| Pin sides | sample west, bits east, APB and scan south | as required, pins where release 1.2 put them |
+| Signal layers | met1 to met4, grid on met4 and met5 | as required, sign-off routing passes |
+| Static IR drop per rail, 6 mW per SRAM | 3% | 0.14% VPWR, 0.15% VGND (estimate: typical SRAM views) |
+| Hold buffers | under 8% of cell area | 0.23% |
+| Cells outside the approved list | 0 | 0 in the routed netlist and the final DEF |
 | DRC and LVS | clean | clean (SRAMs as black boxes) |
-| Metal-only change of release 1.3 (own targets) | no cell added or moved, at most 200 nets rerouted | 0 added, 0 removed, 0 resized, 0 moved, 185 nets rerouted (33 touched) |
+| Power in the steady window, tt (release 1.4's goal) | 123.556 mW, 93% of release 1.3 | 128.052 mW, 3.62% under release 1.3: **open** |
 
-The clock reaches the core registers 4.01 ns after the `clk` pin at ss (2.22 ns at tt,
-1.43 ns at ff), with 0.39 ns of skew, as in release 1.2. The [integration notes](doc/integration.rst) give
-the arrivals at each corner. Every figure on a path through an SRAM, and the power and IR
-drop, rest on the SRAMs' typical-only views and are estimates.
+The clock reaches the core registers 4.26 ns after the `clk` pin at ss on average (2.36 ns
+at tt, 1.53 ns at ff), 0.26 ns later than in release 1.3, with 0.66 ns of skew at ss (0.39
+ns in release 1.3). The [integration notes](doc/integration.rst) give the arrivals at each
+corner. Every figure on a path through an SRAM, and the power and IR drop, rest on the
+SRAMs' typical-only views and are estimates.
 
 ### Size and outline
 
@@ -93,8 +101,9 @@ an SRAM output that the routes left over its capacitance limit (run r20).
 Each of the 59 clusters holds two `sdfrtp_2`, inverters, buffers, two-input NAND, NOR, AND
 and OR gates, a 2:1 mux, an XOR, an AOI and an OAI gate, and a tie cell: 17 cells and
 155 um2. They stand on a 12 x 8 grid over the core, off the macros, with every register
-within 250 um of a cluster (186 um at most), inputs tied low and outputs open, off the scan
-chains: 9,154 um2, 1.03% of the standard-cell area.
+within 250 um of a cluster (184 um at most in release 1.4), inputs tied low and outputs
+open, off the scan chains: 9,154 um2, 1.02% of the standard-cell area (run r26). Release 1.4
+uses none of them: all 1,003 are present, fixed where planned, tied and unused.
 
 Release 1.3's change takes 11 of them from the two clusters nearest the logic, 11 to 112 um
 away: three flops for `u_sequencer.input_wait`, its snapshot bit and its APB copy, and eight
@@ -113,23 +122,29 @@ used but left tied. The [layout flow](flow/README.rst) gives the spare plan, and
 
 ### Open items
 
+- The power target: 128.052 mW in the steady window against 123.556 mW (run r26,
+  `signoff/pending`). The SRAMs' fixed 36 mW, the clock pins of the 7,915 flops, which load
+  in every running cycle, and the branch-metric logic, which computes in every cycle of a
+  running slot, hold most of what is left (run r25). The whole-run figure comes from a
+  power-only sign-off run of the same layout with the window taken out of the configuration,
+  and no goal judges it.
+- Which synthesis draw routes is not predicted. The flow has no fence or region for the
+  units: of four draws of release 1.4's sources one left 3,092 router markers where global
+  placement packed the ACS array and the register exchange together, and two put a register
+  beyond the spares' 250 um reach. Synthesis takes draw 1, which routes clean (run r25).
 - Scan capture must run at the 25 MHz shift clock, or mask the 1,664 correlation flops,
   because the correlators' two-cycle path gets one core cycle in capture (design review R17).
 - Three mutants in the clock-domain crossings survive the testbench, because they only
-  reload stable values (see the testbench's known gaps). No mutant that sign-off drew fell
-  on the new logic of release 1.3; the sequencer's unit testbench is seen failing on three
-  faulty copies of it instead (`make check-sequencer-fails`).
+  reload stable values (see the testbench's known gaps). The sequencer's unit testbench is
+  seen failing on three faulty copies of release 1.3's flag (`make check-sequencer-fails`).
 - Known limits of the design, given in the specification: a bit error rate of about
   1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB, and no
   explicit check on the spread of the path metrics over a long run.
 - The SRAM data, select and write-enable pins stay under the design's 0.75 ns transition
-  limit (0.61 ns worst at ss in run r21), since holding them to 0.2 ns did not close in
-  release 1.0 (run r14).
+  limit, since holding them to 0.2 ns did not close in release 1.0 (run r14).
 - The open items of release 1.3's metal-only stage (the frozen check's layer list, the
   rerouted neighbours, the base check's KLayout versions, the synthesis net names) stay with
   that release and are in its record (runs r22 and r23).
-- The load ECO's stop "did not route clean" was not seen failing; its stop on a pin left over
-  its limit now is (`make check-eco-load-fails`).
 
 ## Using the repository
 
@@ -144,11 +159,13 @@ tools (see [tools/README.rst](tools/README.rst) for the tool behind each step), 
 | `make` | synthesis and layout through placement |
 | `make final` | the layout to GDS, with the cell audit, the hold-buffer share and the spare check |
 | `make views` | after `make signoff`: the hand-off views of the signed-off layout (GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC, spare inventory) with sign-off's reports, each view read back |
-| `make signoff` | everything from the sources: one layout, its sign-off and the project's own checks (scan shift and four-state reset on the final netlist, and the load ECO's stop and the used-spare options' stop seen failing) |
+| `make signoff` | everything from the sources: one layout, its sign-off and the project's own checks (scan shift and four-state reset on the final netlist, both stops of the load ECO and the used-spare options' stop seen failing, and the power breakdown) |
+| `make power-breakdown` | sign-off's power by cell kind and top-level unit (`POWER_BASE=RUN` for the change from another run) |
+| `make check-steady-window` | the configuration's power window against the workload run's times (in CI, with its failing copy) |
 | `tb/run_bench.sh` | the top-level testbench runs |
 
-CI builds no routed layout, so the layout, its sign-off and the load ECO's stop, which runs
-on the timing ECO's database, are left to `make signoff`.
+CI builds no routed layout, so the layout, its sign-off, its power and the load ECO's stops,
+which run on the timing ECO's database, are left to `make signoff`.
 
 ### Rebuilding release 1.3
 
