@@ -6,7 +6,7 @@ between the digital down-converter (west) and the LDPC decoder (east). This page
 for you if you place the block, close timing to it, or connect its test ports.
 
 These notes give release 1.4, a new full-layer revision in release 1.3's outline: the layout
-of commit ca51b3c, released from the commit tagged ``release-1.4``, built and checked from
+of commit ca51b3c, released from commit ad5a1ca (tag ``release-1.4``), built and checked from
 an empty build folder (run r26). Release 1.4 is not signed off: its sign-off passed every
 check but the goals, where release 1.4's power goal (7% under release 1.3 in the workload's
 steady window) is open, and the block is released with it open (Power). The previous

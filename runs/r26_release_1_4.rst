@@ -31,9 +31,10 @@ the six macros), with draw 1. Through the timing ECO the layout gives trial g1's
       eco_load: 0 antenna violations, 0 rule markers
       eco_load: after the buffers, 0 pins over their capacitance limit, 0 over the slew limit, setup 0.2364 ns, hold 0.0716 ns
 
-The project's checks on the final layout::
+The project's checks on the final layout (the cell audit on the routed netlist and on the
+final DEF, 191,007 instances each)::
 
-    audit_cells: PASS, every instance is an approved cell or an SRAM macro   (final.v and final.def, 191,007 instances)
+    audit_cells: PASS, every instance is an approved cell or an SRAM macro
     hold_share: 430 hold buffers, 2057.0 um2 of 895496.4 um2 standard-cell area
     hold_share: 0.23% (limit 8.0%)
     spare_inventory: largest distance from a register to a cluster 184.1 um (u_sample_mem_b.read_data\[20\]$_DFF_PP0_), 7915 registers, reach 250 um
@@ -52,14 +53,13 @@ The load ECO's route stop failed as it should on its fault (a 6 fF limit on
     eco_load: 0 antenna violations, 158 rule markers
     FLOW FAIL: the load buffers did not route clean
 
-The scan chains are 8 of 956 flops on ``clk`` and 1 of 267 on ``apb_clk``.
+The scan chains are eight of 956 flops on ``clk`` and one of 267 on ``apb_clk``.
 
 Sign-off
 --------
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     OPEN  goals        2 of 3 items passed, 0 s
             fail power_mw: 128.05 (at most 123.56) [open: ...]
     SIGNOFF OPEN toadflax_demod (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
@@ -168,7 +168,18 @@ mW (trial d3, run r25), and the new synthesis of the gated sources gives a diffe
 Release bars
 ------------
 
-Not yet run on the release commit.
+On release commit ad5a1ca, which adds only documents, the picture and the figures of this
+run to ca51b3c, in the same build folder, with the locked limits beside the clone::
+
+    signoff run signoff/toadflax_demod.toml --release -j 6 --out build/signoff/release -D build=build
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail power_mw: 128.05 (at most 123.56) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL toadflax_demod (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+A release run takes the pending goal as failed. Every other check passed again, the lock
+and the record of the 16 figures among them, with the same figures as above.
 
 Views
 -----
@@ -187,5 +198,7 @@ from the layout and the sign-off run above, read each back and wrote the invento
 
 The worst SRAM pin transitions at ss are ``addr0`` 0.166, ``din0`` 0.549, ``csb0`` 0.363,
 ``web0`` 0.367 and ``clk0`` 0.157 ns, ``clk0`` now behind each macro's clock gate.
+
+``make views`` on the release commit found every view up to date and rebuilt none.
 
 Not run: no metal density check.

@@ -15,14 +15,17 @@ The picture is release 1.4's `final.png`, scaled to 640 pixels (run r26).
 **Release 1.4** is a new full-layer revision in the frozen outline. Its sources carry release
 1.3's function (STATUS[1] and ID 0x54460101) and spend less power: each SRAM macro is clocked
 only in cycles that access it, and the flow sizes cells down after the clock tree where
-they have slack to spare. It is the layout of commit ca51b3c, released from the commit
-tagged `release-1.4`, which adds only documents and the recorded figures.
+they have slack to spare. It is the layout of commit ca51b3c, released from commit
+ad5a1ca (tag `release-1.4`), which adds only documents and the recorded figures.
 
 Release 1.4 is **not signed off**, because its power goal is open. On a fresh clone with an
 empty build folder `make signoff` gave SIGNOFF OPEN: 27 checks passed, and the goals check
 passed two of its three items and left `power_mw` open, which `signoff/pending` lists. The
-project's own checks passed with it (run r26). It is released with the power target open,
-since it passes every other check and spends less power than release 1.3.
+project's own checks passed with it (run r26). The release sign-off (`--release`) on
+ad5a1ca gave SIGNOFF FAIL: 29 checks passed, the lock and the record among them, and the
+goals failed, since a release run takes the pending goal as failed. Release 1.4 is released
+with the power target open, since it passes every other check and spends less power than
+release 1.3.
 
 The power target is **open**. In the workload's steady window the block reads 128.052 mW at
 the typical corner, 3.62% under release 1.3's 132.856 mW, against the 7% (123.556 mW) that
@@ -166,6 +169,21 @@ tools (see [tools/README.rst](tools/README.rst) for the tool behind each step), 
 
 CI builds no routed layout, so the layout, its sign-off, its power and the load ECO's stops,
 which run on the timing ECO's database, are left to `make signoff`.
+
+### Rebuilding release 1.4
+
+In a fresh clone, with an empty build folder:
+
+```
+git checkout release-1.4
+make THREADS=8 SIGNOFF_JOBS=6 signoff
+signoff run signoff/toadflax_demod.toml --release -j 6 --out build/signoff/release -D build=build
+make views
+```
+
+`make signoff` there took 2 h 15 min on 8 threads (run r26), and its verdict is SIGNOFF
+OPEN while the power goal is open. The release tags are local, so check out commit ad5a1ca where
+`release-1.4` is absent.
 
 ### Rebuilding release 1.3
 
