@@ -258,7 +258,8 @@ check-units: check-sequencer
 
 # The back-end testbench must catch a register file whose resets clear the other domain
 # asynchronously. That copy has no core_clear, so its check is left out. The trellis testbench
-# must catch samples that change inside the correlators' two cycles.
+# must catch samples that change inside the correlators' two cycles, and the front-end testbench
+# an index window whose magnitude sum is one symbol early.
 UNIT_FAULTS := $(BUILD)/faults
 
 check-units-fails: check-sequencer-fails
@@ -283,6 +284,18 @@ check-units-fails: check-sequencer-fails
 	else \
 	  grep -m 1 "correlator input changed inside its two-cycle path" $(UNIT_FAULTS)/trellis_late_samples.out; \
 	  echo "check-units-fails: PASS, the correlators' assertion caught samples loaded in cycle 0"; \
+	fi
+	rm -rf $(UNIT_FAULTS)/rtl_magnitude && cp -r rtl $(UNIT_FAULTS)/rtl_magnitude
+	patch -s -p2 -d $(UNIT_FAULTS)/rtl_magnitude < tests/faults/magnitude_window_shifted.patch
+	@if FRONT_RTL=$(UNIT_FAULTS)/rtl_magnitude BUILD=$(UNIT_FAULTS)/front_magnitude \
+	    tests/unit/run_front.sh > $(UNIT_FAULTS)/front_magnitude.out 2>&1; then \
+	  tail -5 $(UNIT_FAULTS)/front_magnitude.out; echo "check-units-fails: FAIL, the front-end testbench passed a magnitude sum one symbol early"; exit 1; \
+	elif ! grep -q "MISMATCH index magnitude" $(UNIT_FAULTS)/front_magnitude.out; then \
+	  tail -20 $(UNIT_FAULTS)/front_magnitude.out; \
+	  echo "check-units-fails: FAIL, the front-end testbench failed for another reason"; exit 1; \
+	else \
+	  grep -m 1 "MISMATCH index magnitude" $(UNIT_FAULTS)/front_magnitude.out; \
+	  echo "check-units-fails: PASS, the front-end testbench caught the index window's magnitude sum one symbol early"; \
 	fi
 
 # Top-level testbench runs, with the array bound check bound into the FIFOs

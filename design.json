@@ -25,6 +25,7 @@
     "rtl/register_exchange.sv",
     "rtl/reset_clear.sv",
     "rtl/reset_sync.sv",
+    "rtl/sample_magnitude.sv",
     "rtl/sram_32x256.sv",
     "rtl/sram_32x512.sv",
     "rtl/sram_8x1024.sv",
@@ -80,7 +81,7 @@
       "+test=wrong_index",
       "+test=long_lock",
       "+test=random_gaps +seed=1 +case=noisy",
-      "+test=random_gaps +seed=2 +case=clean",
+      "+test=random_gaps +seed=2 +case=high_amplitude",
       "+test=reset_pulse",
       "+test=bit_order",
       "+test=input_wait +hold_words=16 +stop_windows=17147:17148,17275:17276,17403:17404"

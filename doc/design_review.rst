@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 concrete cases through it. Rows R14 to R18 come from the same kind of review of the
 branch-metric unit's change for release 1.1 (run r17), and rows E1 to E5 from the review
 of the metal-only change of release 1.3. Rows P1 to P3 come from the review of the plan's
-power recovery for release 1.4. The sources now carry that change, so the stage,
+power recovery for release 1.4, and row I1 from runs of the model and the RTL off the
+nominal input amplitude after release 1.4. The sources now carry that change, so the stage,
 configuration and checks that rows E2 to E5 name (``make check-eco-scan-shift-fails``,
 ``make check-base-fails``) stand in release 1.3's release commit 5248d8b, and main keeps
 only the used-spare options of the scan-shift and spare checks, with ``make
@@ -343,6 +344,24 @@ last column names the check exactly, and says where a check is not yet in place.
        testbench, which no check had run on release 1.3's patched RTL, still read
        the old ID and a 166-bit snapshot; it was brought to the folded map in the
        same landing.
+   * - I1
+     - The index decision compared the window sum W with an absolute threshold, but W
+       scales with the received amplitude and the two alignments differ by only 4%
+       in it. At 0.90 of the nominal amplitude a right start was corrected 21 times
+       in 4,000 symbols and 468 of the 1,904 symbols after symbol 2,000 were wrong;
+       at 1.08 a wrong start was never corrected. Nothing in or before the block
+       holds the amplitude that closely.
+     - serious
+     - The window also sums a magnitude estimate A of its samples, and a correction
+       needs ``2016 W < INDEX_THRESHOLD (A >> 4)`` (specification, Index loop). A
+       averages about 16 x 2016 at the nominal amplitude, so INDEX_THRESHOLD keeps
+       its field, reset value and meaning there, and the register map and ID stay.
+     - The model test ``test_index_loop_off_nominal_amplitude`` (0.90 with the right
+       first index, 1.08 with the wrong one, error free after symbol 2,000; it fails
+       on the earlier model) and ``test_high_amplitude_case``; case
+       ``high_amplitude`` in bench run ``random_gaps +seed=2``, which the RTL must
+       match word for word; the front-end unit testbench, A against the model after
+       every symbol; a sweep of the model from 0.90 to 1.10 (run r27).
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty

@@ -107,7 +107,9 @@ Offset  Name               Access  Reset         Fields
 
 The default gains and threshold are the constants ``DEFAULT_CARRIER_KP``,
 ``DEFAULT_CARRIER_KI``, ``DEFAULT_TIMING_KP``, ``DEFAULT_TIMING_KI`` and
-``DEFAULT_INDEX_THRESHOLD`` of the generated table package.
+``DEFAULT_INDEX_THRESHOLD`` of the generated table package. INDEX_THRESHOLD is the index
+loop's threshold on its window sum at the nominal amplitude, and the loop scales it with
+the received amplitude (*Toadflax-DEMOD specification*, section "Index loop").
 
 Control registers (0x004 to 0x010) are held in the APB domain. A write reaches the
 core within 6 core cycles and takes effect at the next symbol that uses it. Status

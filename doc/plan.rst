@@ -265,19 +265,50 @@ Index loop
 
 The overall best metric grows by the branch metric of the decided path. With the
 wrong index alignment the reference phases do not follow the signal, and the growth
-falls. After each symbol j, ``W = W + wrap16(best_j - best_(j-1))`` (best_(-1) = 0). At
-each symbol with j mod 64 = 63 the window closes: if the hold-off count is above 0 it
-is decremented; otherwise, if the index loop is enabled and W < INDEX_THRESHOLD, a
-correction is made, the hold-off count is set to 2 and the correction count
-increments. W is then cleared. The hold-off count is 1 after reset, so the first
-window is never judged. A correction at window end j makes symbol j + 6 repeat the
-index of symbol j + 5.
+falls. The growth also scales with the received amplitude, so the loop weighs it
+against the magnitude of the samples that gave it.
 
-Note that the window sum separates the two alignments by only about 4% at the nominal
-amplitude (30,242 against 28,929 without noise). The default threshold corrects a
-wrong start within a few windows and does not fire at 14 dB or above, but it fires in
-the right alignment in 3.9% of windows at 10 dB, and each false correction costs about
-three windows. Below about 12 dB you should clear CTRL[2] once the block has locked.
+After each symbol j, ``W = W + wrap16(best_j - best_(j-1))`` (best_(-1) = 0) and
+``A = A + a_j``, where a_j sums a magnitude estimate of symbol j's two BMU samples::
+
+    p   = max(|uI|, |uQ|)
+    q   = min(|uI|, |uQ|)
+    mag = max(p, p - (p >> 3) + (q >> 1))       # 3% under to 1% over |u|
+    a_j = mag(u_0) + mag(u_1)
+
+At each symbol with j mod 64 = 63 the window closes: if the hold-off count is above 0 it
+is decremented; otherwise, if the index loop is enabled and
+``2016 W < INDEX_THRESHOLD (A >> 4)``, a correction is made, the hold-off count is set
+to 2 and the correction count increments. W and A are then cleared. The hold-off count
+is 1 after reset, so the first window is never judged. A correction at window end j
+makes symbol j + 6 repeat the index of symbol j + 5. Both products are signed and fit in
+38 bits.
+
+A averages 32,110 without noise and 32,366 at 14 dB for a signal at the nominal
+amplitude, close to 16 x 2016 = 32,256, so INDEX_THRESHOLD is the threshold of W at the
+nominal amplitude and scales with the received amplitude. The index decision therefore
+depends on the ratio of W to A alone. Without noise that ratio, scaled as
+``2016 W / (A >> 4)``, averages 30,414 in the right alignment and 28,889 in the wrong
+one, 5% apart. Noise raises A more than W, so the ratio falls at low SNR in both
+alignments. With the default threshold and the reference model's offsets (1e-4
+cycles/sample, 1 rad, 0.3 sample, 50 ppm), a window is corrected at these rates:
+
+=========  =================================  ====================================
+Eb/N0      Right alignment (6,220 windows)    Wrong alignment (1,220 windows)
+=========  =================================  ====================================
+no noise   0                                  34%
+16 dB      0                                  46%
+14 dB      2 (0.03%)                          54%
+12 dB      0.37%                              67%
+10 dB      3.6%                               80%
+8 dB       26%                                93%
+=========  =================================  ====================================
+
+Each false correction costs about three windows of wrong alignment. Below about 12 dB
+you should clear CTRL[2] once the block has locked. Because the decision rests on the
+ratio of W to A, these rates hold at any amplitude. The *Reference model* guide (section
+"Default loop settings") gives the runs, the acquisition times over 100 runs of each
+start, and a sweep from 0.90 to 1.10 of the nominal amplitude.
 
 Traceback and output
 ~~~~~~~~~~~~~~~~~~~~

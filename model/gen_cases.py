@@ -25,6 +25,9 @@ CASES = {
                             timing_offset=0.3, timing_ppm=50.0)),
     "bit_order": (1200, 6, dict(carrier_offset=2e-5, carrier_phase=0.5, timing_offset=0.1,
                                 timing_ppm=10.0)),
+    "high_amplitude": (3000, 7, dict(amplitude=1.08 * modulator.AMPLITUDE, start_index=5,
+                                     carrier_offset=5e-5, carrier_phase=0.5, timing_offset=0.1,
+                                     timing_ppm=20.0)),
 }
 
 # Fixed codes for words 4k and 4k + 1 of a case, earliest symbol first (0 is -3, 3 is +3)
@@ -102,6 +105,7 @@ def generate(name, out_dir):
         ("seed", seed),
         ("start_index", channel.get("start_index", 4)),
         ("eb_n0_db", channel.get("eb_n0_db", "none")),
+        ("amplitude", channel.get("amplitude", modulator.AMPLITUDE)),
         ("carrier_offset_cycles_per_sample", channel.get("carrier_offset", 0.0)),
         ("carrier_phase_rad", channel.get("carrier_phase", 0.0)),
         ("timing_offset_samples", channel.get("timing_offset", 0.0)),

@@ -26,7 +26,8 @@ def one_run(job):
     ebn0, seed, args = job
     codes = modulator.random_codes(args.symbols, seed)
     samples = modulator.modulate(codes, args.start_index, ebn0, args.timing_offset,
-                                 args.timing_ppm, args.carrier_offset, args.carrier_phase, seed)
+                                 args.timing_ppm, args.carrier_offset, args.carrier_phase, seed,
+                                 amplitude=args.amplitude)
     settings = model.Settings(carrier_enable=bool(args.ctrl & 1),
                               timing_enable=bool(args.ctrl & 2),
                               index_enable=bool(args.ctrl & 4))
@@ -68,15 +69,17 @@ def sync_errors(demodulator, args, outputs=2000):
 
 
 def window_report(levels, results, threshold):
-    print("Eb/N0   windows  mean    std    min     max     below %d" % threshold)
+    # W scaled to the magnitude sum, as the index decision compares it
+    print("Eb/N0   windows  A mean   scaled W: mean  std    min     max     below %d" % threshold)
     for level in levels:
-        sums = [w for r in results if r[0] == level for w in r[5]]
+        pairs = [p for r in results if r[0] == level for p in r[5]]
+        sums = [model.WINDOW_SCALE * w / max(a >> 4, 1) for w, a in pairs]
         mean = sum(sums) / len(sums)
         std = math.sqrt(sum((w - mean) ** 2 for w in sums) / len(sums))
-        below = sum(1 for w in sums if w < threshold) / len(sums)
-        print("%-7s %-8d %-7.0f %-6.0f %-7d %-7d %.3f" % (
-            level if level is not None else "none", len(sums), mean, std, min(sums), max(sums),
-            below))
+        below = sum(1 for w, a in pairs if model.WINDOW_SCALE * w < threshold * (a >> 4))
+        print("%-7s %-8d %-8.0f %-15.0f %-6.0f %-7.0f %-7.0f %d (%.4f)" % (
+            level if level is not None else "none", len(sums), sum(a for w, a in pairs) / len(pairs),
+            mean, std, min(sums), max(sums), below, below / len(sums)))
 
 
 def main():
@@ -86,6 +89,8 @@ def main():
     ap.add_argument("--seeds", type=int, default=6)
     ap.add_argument("--skip", type=int, default=2000, help="symbols skipped for acquisition")
     ap.add_argument("--start-index", type=int, default=4, choices=(4, 5))
+    ap.add_argument("--amplitude", type=float, default=modulator.AMPLITUDE,
+                    help="signal amplitude, %d nominal" % modulator.AMPLITUDE)
     ap.add_argument("--timing-offset", type=float, default=0.3)
     ap.add_argument("--timing-ppm", type=float, default=50.0)
     ap.add_argument("--carrier-offset", type=float, default=1e-4)
@@ -101,9 +106,9 @@ def main():
     levels = [None if v == "none" else float(v) for v in args.ebn0.split(",")]
     print("%d symbols a run, %d seeds, errors counted from symbol %d, CTRL 0x%x"
           % (args.symbols, args.seeds, args.skip, args.ctrl))
-    print("carrier %g cycles/sample and %g rad, timing %g samples and %g ppm, first index %d/16"
-          % (args.carrier_offset, args.carrier_phase, args.timing_offset, args.timing_ppm,
-             args.start_index))
+    print("carrier %g cycles/sample and %g rad, timing %g samples and %g ppm, first index %d/16, "
+          "amplitude %g" % (args.carrier_offset, args.carrier_phase, args.timing_offset,
+                            args.timing_ppm, args.start_index, args.amplitude))
     jobs = [(level, seed, args) for level in levels for seed in range(1, args.seeds + 1)]
     with Pool(args.jobs) as pool:
         results = pool.map(one_run, jobs)
@@ -127,6 +132,16 @@ def main():
         print("%-7s %-9d %-11d %-9.2e %.2e" % (level if level is not None else "none", counted,
                                               bits, bits / max(counted, 1),
                                               symbols / max(total, 1)))
+    print("Eb/N0   runs  error free from symbol: median  largest  corrections: median  largest"
+          "  runs with errors after the skip")
+    for level in levels:
+        rows = [r for r in results if r[0] == level]
+        first = sorted(r[2][5] + 1 for r in rows)
+        corrections = sorted(len(r[3]) for r in rows)
+        print("%-7s %-5d %-31d %-8d %-20d %-8d %d" % (
+            level if level is not None else "none", len(rows), first[len(first) // 2], first[-1],
+            corrections[len(corrections) // 2], corrections[-1],
+            sum(1 for r in rows if r[2][0])))
     if args.windows:
         window_report(levels, results, model.Settings().index_threshold)
 

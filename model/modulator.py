@@ -15,7 +15,8 @@ def phase_pulse(t):
 
 
 def modulate(codes, start_index=4, eb_n0_db=None, timing_offset=0.0, timing_ppm=0.0,
-             carrier_offset=0.0, carrier_phase=0.0, seed=1, extra_samples=8):
+             carrier_offset=0.0, carrier_phase=0.0, seed=1, extra_samples=8,
+             amplitude=AMPLITUDE):
     """Complex samples of the coded symbols, rounded and saturated to 12 bits
 
     codes are symbol codes 0..3 (a = 2d - 3). Sample n is taken at the time
@@ -46,12 +47,12 @@ def modulate(codes, start_index=4, eb_n0_db=None, timing_offset=0.0, timing_ppm=
     phase *= np.pi / 16.0
     phase += carrier_phase + 2.0 * np.pi * carrier_offset * n
 
-    signal = AMPLITUDE * np.exp(1j * phase)
+    signal = amplitude * np.exp(1j * phase)
 
     # Add white noise at Eb/N0, two bits a symbol and two samples a symbol
     if eb_n0_db is not None:
         rng = np.random.default_rng(seed)
-        variance = AMPLITUDE ** 2 / (10.0 ** (eb_n0_db / 10.0))
+        variance = amplitude ** 2 / (10.0 ** (eb_n0_db / 10.0))
         sigma = math.sqrt(variance / 2.0)
         signal = signal + sigma * (rng.standard_normal(len(t)) + 1j * rng.standard_normal(len(t)))
 
@@ -86,13 +87,16 @@ def main():
     ap.add_argument("--carrier-offset", type=float, default=0.0, help="in cycles a sample")
     ap.add_argument("--carrier-phase", type=float, default=0.0, help="in radians")
     ap.add_argument("--start-index", type=int, default=4, choices=(4, 5))
+    ap.add_argument("--amplitude", type=float, default=AMPLITUDE,
+                    help="signal amplitude, %d nominal" % AMPLITUDE)
     ap.add_argument("--out", required=True, help="sample file")
     ap.add_argument("--bits", help="sent bit word file")
     args = ap.parse_args()
 
     codes = random_codes(args.symbols, args.seed)
     samples = modulate(codes, args.start_index, args.ebn0, args.timing_offset, args.timing_ppm,
-                       args.carrier_offset, args.carrier_phase, args.seed)
+                       args.carrier_offset, args.carrier_phase, args.seed,
+                       amplitude=args.amplitude)
     with open(args.out, "w") as f:
         f.writelines("%08x\n" % w for w in samples)
     print("wrote %d samples to %s" % (len(samples), args.out))

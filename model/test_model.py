@@ -103,6 +103,39 @@ def test_clean_case():
     assert shift == 0 and errors == 0, "%d bit errors after acquisition" % errors
 
 
+def test_index_loop_off_nominal_amplitude():
+    # Right start at 0.90 of nominal, wrong start at 1.08: no false correction, and the wrong
+    # alignment mended, so every symbol after 2000 is right
+    for scale, start in ((0.90, 4), (1.08, 5)):
+        codes = modulator.random_codes(4000, 1)
+        samples = modulator.modulate(codes, start, None, 0.1, 20.0, 5e-5, 0.5, 1,
+                                     amplitude=scale * modulator.AMPLITUDE)
+        demodulator = model.Demodulator()
+        demodulator.run(samples)
+        sent = [model.gray(int(d)) for d in codes]
+        got = [(w >> (2 * i)) & 3 for w in demodulator.words for i in range(8)]
+        wrong = sum(1 for j in range(2000, len(got)) if got[j] != sent[j])
+        late = [j for j in demodulator.repeat_at if j > 1000]
+        print("  amplitude %.2f, first index %d/16: %d corrections, repeats %s, %d of %d symbols "
+              "wrong after 2000" % (scale, start, demodulator.corrections,
+                                    sorted(demodulator.repeat_at), wrong, len(got) - 2000))
+        assert demodulator.corrections == (0 if start == 4 else 1), "index corrections"
+        assert not late, "index repeat after acquisition"
+        assert wrong == 0, "symbols wrong after acquisition"
+
+
+def test_high_amplitude_case():
+    meta = read_meta("high_amplitude")
+    demodulator = run_case("high_amplitude")
+    assert demodulator.words == model.read_hex(os.path.join(CASES, "high_amplitude.out"))
+    assert demodulator.corrections == int(meta["index_corrections"]) == 1
+    errors, counted, shift = model.bit_errors(demodulator.words, model.read_hex(
+        os.path.join(CASES, "high_amplitude.bits")), SKIP_WORDS)
+    print("  high_amplitude: correction before symbol %s, %d bit errors of %d"
+          % (meta["repeated_symbols"], errors, counted))
+    assert shift == 0 and errors == 0
+
+
 def test_clean_status():
     demodulator = run_case("clean")
     rows = []

@@ -15,6 +15,11 @@ DECODE = 64
 CONVERGE = 96
 REPEAT_DELAY = 6
 
+# Index decision: a correction when WINDOW_SCALE * W < INDEX_THRESHOLD * (A >> 4), where A
+# sums the sample magnitudes of the window's symbols. A averages about 16 * WINDOW_SCALE at
+# the nominal amplitude, so the threshold keeps its meaning there and scales with the signal.
+WINDOW_SCALE = 2016
+
 # Identifier register, whose low byte counts the revisions of the metal layers
 IDENTIFIER = 0x54460101
 
@@ -63,6 +68,12 @@ def farrow(xm1, x0, x1, x2, f):
     v = ((v * f) >> 8) + (x1 - xm1)
     v = (v * f) >> 8
     return sat((v >> 1) + x0, -2048, 2047)
+
+
+def magnitude(i, q):
+    large = max(abs(i), abs(q))
+    small = min(abs(i), abs(q))
+    return max(large, large - (large >> 3) + (small >> 1))
 
 
 def unpack_sample(word):
@@ -128,6 +139,8 @@ class Demodulator:
         self.timing_integral = 0
         self.steps = {}
         self.window = 0
+        self.window_magnitude = 0
+        self.symbol_magnitude = 0
         self.holdoff = 1
         self.corrections = 0
         self.last_best = 0
@@ -193,6 +206,7 @@ class Demodulator:
             self.theta = (self.theta + omega) & 0xFFFF
             r.append((ri, rq))
         u = [(ri >> 2, rq >> 2) for ri, rq in r]
+        self.symbol_magnitude = magnitude(*u[0]) + magnitude(*u[1])
         self.trace("bmu_samples.hex", (j, 32), (index5, 1), (u[0][0], 10), (u[0][1], 10),
                    (u[1][0], 10), (u[1][1], 10))
 
@@ -272,21 +286,26 @@ class Demodulator:
 
         # Judge the index window
         self.window += wrap16(pm[overall] - self.last_best)
+        self.window_magnitude += self.symbol_magnitude
         self.last_best = pm[overall]
         event = 0
         closing = self.window
+        closing_magnitude = self.window_magnitude
         if j % WINDOW == WINDOW - 1:
-            self.window_sums.append(self.window)
+            self.window_sums.append((self.window, self.window_magnitude))
+            below = (WINDOW_SCALE * self.window <
+                     self.cfg.index_threshold * (self.window_magnitude >> 4))
             if self.holdoff > 0:
                 self.holdoff -= 1
-            elif self.cfg.index_enable and self.window < self.cfg.index_threshold:
+            elif self.cfg.index_enable and below:
                 event = 1
                 self.holdoff = 2
                 self.corrections += 1
                 self.repeat_at.add(j + REPEAT_DELAY)
             self.window = 0
-        self.trace("index.hex", (j, 32), (pm[overall], 16), (closing, 24), (self.holdoff, 2),
-                   (event, 1), (self.corrections, 16))
+            self.window_magnitude = 0
+        self.trace("index.hex", (j, 32), (pm[overall], 16), (closing, 24),
+                   (closing_magnitude, 17), (self.holdoff, 2), (event, 1), (self.corrections, 16))
 
         # Take the tracking decision of symbol j - 7
         if j >= 7:
@@ -434,7 +453,7 @@ TRACE_COLUMNS = {
     "decision.hex": "j decision_word",
     "regex.hex": "j then register exchange word of states 0..31",
     "best.hex": "j parity best0 state0 best1 state1 best state lag",
-    "index.hex": "j best W holdoff correction corrections",
+    "index.hex": "j best W A holdoff correction corrections",
     "track.hex": "j n code phase index5",
     "detector.hex": "n index5 d0 d1 d2 p read0 read1 e0 e1 e_c e_t F T omega delta",
 }

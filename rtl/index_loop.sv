@@ -7,6 +7,7 @@ module index_loop (
   input  logic        slot_run,
 
   input  logic [15:0] best_metric,
+  input  logic [10:0] bmu_magnitude,
   input  logic        index_enable,
   input  logic [23:0] index_threshold,
 
@@ -31,11 +32,31 @@ module index_loop (
 
   // Judge the window
   logic signed [23:0] window;
+  logic [16:0]        magnitude_sum;
+  logic               below;
   logic [1:0]         holdoff;
   logic               correct;
 
-  assign correct = window_end && (holdoff == 2'd0) && index_enable &&
-                   (window < $signed(index_threshold));
+  assign correct = window_end && (holdoff == 2'd0) && index_enable && below;
+
+  // Scale the threshold with the window's magnitude sum, which averages 16 times
+  // WINDOW_SCALE at the nominal amplitude. The sums take their last symbol at the end of
+  // cycle 1, so the comparison registered at the end of cycle 2 is ready for cycle 3.
+  localparam logic signed [11:0] WINDOW_SCALE = 12'sd2016;
+
+  logic signed [37:0] scaled_window;
+  logic signed [37:0] scaled_threshold;
+
+  assign scaled_window = $signed(window) * WINDOW_SCALE;
+  assign scaled_threshold = $signed(index_threshold) * $signed({1'b0, magnitude_sum[16:4]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below <= 1'b0;
+    end else begin
+      below <= scaled_window < scaled_threshold;
+    end
+  end
 
   logic control_enable;
   logic control_clk;
@@ -48,6 +69,21 @@ module index_loop (
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  // Delay each symbol's magnitude to the slot of its metric growth
+  logic [10:0] magnitude_delay [3];
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_delay[0] <= '0;
+      magnitude_delay[1] <= '0;
+      magnitude_delay[2] <= '0;
+    end else begin
+      magnitude_delay[0] <= bmu_magnitude;
+      magnitude_delay[1] <= magnitude_delay[0];
+      magnitude_delay[2] <= magnitude_delay[1];
+    end
+  end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,11 +139,14 @@ module index_loop (
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window        <= '0;
+      magnitude_sum <= '0;
       previous_best <= '0;
     end else if (cycle3) begin
-      window <= '0;
+      window        <= '0;
+      magnitude_sum <= '0;
     end else begin
       window        <= window + 24'($signed(growth));
+      magnitude_sum <= magnitude_sum + 17'(magnitude_delay[2]);
       previous_best <= best_metric;
     end
   end

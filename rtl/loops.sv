@@ -12,6 +12,7 @@ module loops (
   input  logic        track_index5,
   input  logic        track_valid,
   input  logic [15:0] best_metric,
+  input  logic [10:0] bmu_magnitude,
 
   // Take only r >>> 2
   /* verilator lint_off UNUSEDSIGNAL */
@@ -185,6 +186,7 @@ module loops (
     .slot_cycle        (slot_cycle),
     .slot_run          (slot_run),
     .best_metric       (best_metric),
+    .bmu_magnitude     (bmu_magnitude),
     .index_enable      (index_enable),
     .index_threshold   (index_threshold),
     .index_repeat      (index_repeat),

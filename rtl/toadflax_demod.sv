@@ -62,6 +62,7 @@ module toadflax_demod
   logic [BMU_SAMPLE_BITS-1:0] bmu_sample1_q;
   logic                       bmu_index5;
   logic                       bmu_repeat;
+  logic [10:0]                bmu_magnitude;
 
   // Front end to loops
   logic [SAMPLE_BITS-1:0] det_sample0_i;
@@ -172,6 +173,7 @@ module toadflax_demod
     .bmu_sample1_q       (bmu_sample1_q),
     .bmu_index5          (bmu_index5),
     .bmu_repeat          (bmu_repeat),
+    .bmu_magnitude       (bmu_magnitude),
     .det_sample0_i       (det_sample0_i),
     .det_sample0_q       (det_sample0_q),
     .det_sample1_i       (det_sample1_i),
@@ -279,6 +281,7 @@ module toadflax_demod
     .track_index5    (track_index5),
     .track_valid     (track_valid),
     .best_metric     (best_metric),
+    .bmu_magnitude   (bmu_magnitude),
     .det_sample0_i   (det_sample0_i),
     .det_sample0_q   (det_sample0_q),
     .det_sample1_i   (det_sample1_i),

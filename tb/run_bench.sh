@@ -23,7 +23,7 @@ runs=(
   "+test=wrong_index"
   "+test=long_lock"
   "+test=random_gaps +seed=1 +case=noisy"
-  "+test=random_gaps +seed=2 +case=clean"
+  "+test=random_gaps +seed=2 +case=high_amplitude"
   "+test=reset_pulse"
   "+test=bit_order"
   "+test=input_wait $windows"

@@ -38,6 +38,7 @@ module front_tb;
   logic [9:0]  bmu_sample1_q;
   logic        bmu_index5;
   logic        bmu_repeat;
+  logic [10:0] bmu_magnitude;
   logic [11:0] det_sample0_i;
   logic [11:0] det_sample0_q;
   logic [11:0] det_sample1_i;
@@ -110,6 +111,7 @@ module front_tb;
     .bmu_sample1_q       (bmu_sample1_q),
     .bmu_index5          (bmu_index5),
     .bmu_repeat          (bmu_repeat),
+    .bmu_magnitude       (bmu_magnitude),
     .det_sample0_i       (det_sample0_i),
     .det_sample0_q       (det_sample0_q),
     .det_sample1_i       (det_sample1_i),
@@ -138,6 +140,7 @@ module front_tb;
     .track_index5      (track_index5),
     .track_valid       (track_valid),
     .best_metric       (best_metric),
+    .bmu_magnitude     (bmu_magnitude),
     .det_sample0_i     (det_sample0_i),
     .det_sample0_q     (det_sample0_q),
     .det_sample1_i     (det_sample1_i),
@@ -207,6 +210,7 @@ module front_tb;
 
   logic [15:0] idx_best [MAX_SYMBOLS];
   logic [23:0] idx_window [MAX_SYMBOLS];
+  logic [16:0] idx_magnitude [MAX_SYMBOLS];
   logic [1:0]  idx_holdoff [MAX_SYMBOLS];
   logic        idx_correction [MAX_SYMBOLS];
   logic [15:0] idx_corrections [MAX_SYMBOLS];
@@ -320,16 +324,17 @@ module front_tb;
     // Read the index loop state
     fd = open_trace("index.hex");
     while (!$feof(fd)) begin
-      status = $fscanf(fd, "%h %h %h %h %h %h\n", f[0], f[1], f[2], f[3], f[4], f[5]);
-      if (status != 6) begin
+      status = $fscanf(fd, "%h %h %h %h %h %h %h\n", f[0], f[1], f[2], f[3], f[4], f[5], f[6]);
+      if (status != 7) begin
         break;
       end
       j = int'(f[0]);
       idx_best[j] = f[1][15:0];
       idx_window[j] = f[2][23:0];
-      idx_holdoff[j] = f[3][1:0];
-      idx_correction[j] = f[4][0];
-      idx_corrections[j] = f[5][15:0];
+      idx_magnitude[j] = f[3][16:0];
+      idx_holdoff[j] = f[4][1:0];
+      idx_correction[j] = f[5][0];
+      idx_corrections[j] = f[6][15:0];
     end
     $fclose(fd);
 
@@ -602,6 +607,8 @@ module front_tb;
           if (s >= 4) begin
             expect_equal("index window", s - 4, 32'($unsigned(u_loops.u_index.window)),
                          32'(idx_window[s - 4]));
+            expect_equal("index magnitude", s - 4, 32'(u_loops.u_index.magnitude_sum),
+                         32'(idx_magnitude[s - 4]));
           end
         end
         2'd2: begin

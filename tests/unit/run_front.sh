@@ -4,6 +4,9 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/front}
+
+# Another copy of the RTL can be tested with FRONT_RTL
+RTL=$(cd "${FRONT_RTL:-$ROOT/rtl}" && pwd)
 THREADS=${THREADS:-2}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 SRAM_MODEL=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -27,20 +30,21 @@ verilator --binary --timing --timescale 1ns/1ps -j "$THREADS" --top-module front
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-INITIALDLY \
   --x-assign unique --x-initial unique \
   --Mdir "$BUILD/obj" -o front_tb \
-  "$ROOT/rtl/toadflax_tables_pkg.sv" \
+  "$RTL/toadflax_tables_pkg.sv" \
   "$ROOT/tests/unit/cells/sky130_fd_sc_hd__sdlclkp_2.v" \
   "$SRAM_MODEL" \
-  "$ROOT/rtl/clock_gate.sv" \
-  "$ROOT/rtl/sram_32x512.sv" \
-  "$ROOT/rtl/symbol_sequencer.sv" \
-  "$ROOT/rtl/input_fifo.sv" \
-  "$ROOT/rtl/farrow_interpolator.sv" \
-  "$ROOT/rtl/derotator.sv" \
-  "$ROOT/rtl/input_stage.sv" \
-  "$ROOT/rtl/loop_detector.sv" \
-  "$ROOT/rtl/loop_filter.sv" \
-  "$ROOT/rtl/index_loop.sv" \
-  "$ROOT/rtl/loops.sv" \
+  "$RTL/clock_gate.sv" \
+  "$RTL/sram_32x512.sv" \
+  "$RTL/symbol_sequencer.sv" \
+  "$RTL/input_fifo.sv" \
+  "$RTL/farrow_interpolator.sv" \
+  "$RTL/derotator.sv" \
+  "$RTL/sample_magnitude.sv" \
+  "$RTL/input_stage.sv" \
+  "$RTL/loop_detector.sv" \
+  "$RTL/loop_filter.sv" \
+  "$RTL/index_loop.sv" \
+  "$RTL/loops.sv" \
   "$ROOT/tests/unit/front_tb.sv" > "$BUILD/build.log" 2>&1 || {
     tail -40 "$BUILD/build.log"
     echo "run_front: build failed" >&2
