@@ -12,7 +12,8 @@ Port                Dir    Clock     Edge    Function
 ==================  =====  ========  ======  ==========================================
 ``clk``             in     --        south   core clock, 78 MHz
 ``rst_n``           in     async     south   core reset, active low
-``s_axis_tdata``    in     core_clk  west    sample: I in [11:0], Q in [27:16], signed
+``s_axis_tdata``    in     core_clk  west    sample: I in [11:0], Q in [27:16], signed,
+                                             bits [15:12] and [31:28] are ignored
 ``s_axis_tvalid``   in     core_clk  west    sample valid
 ``s_axis_tready``   out    core_clk  west    sample accepted when high with tvalid
 ``bit_data``        out    core_clk  east    16 decided bits, 8 symbols
@@ -27,9 +28,12 @@ Port                Dir    Clock     Edge    Function
 ``apb_pwdata``      in     apb_clk   south   write data
 ``apb_prdata``      out    apb_clk   south   read data
 ``apb_pready``      out    apb_clk   south   high in every access phase, low in reset
+                                             and until the third ``apb_clk`` edge after
+                                             ``apb_rst_n`` rises
 ``apb_pslverr``     out    apb_clk   south   error response
-``irq``             out    apb_clk   south   level interrupt, high while an enabled
-                                             status bit is set
+``irq``             out    apb_clk   south   level interrupt, registered: follows
+                                             OR(IRQ_STATUS & IRQ_ENABLE) one
+                                             ``apb_clk`` cycle later
 ``scan_en``         in     --        south   scan shift enable, 0 in function
 ``test_mode``       in     --        south   reset synchronizer bypass, 0 in function
 ``scan_in[8:0]``    in     --        south   scan chain inputs
@@ -75,7 +79,9 @@ address, a write to a read-only register, and any access to a status register
 and do nothing. The APB side sees a core reset from the fourth ``apb_clk`` edge after
 ``rst_n`` falls at the latest until at most the fifth edge after it rises. Until then a
 status read returns the last copy, and afterwards every status register reads 0 until
-the core's first snapshot arrives. Every access completes in its first access-phase cycle.
+the core's first snapshot arrives. Every access completes in its first access-phase cycle,
+except one begun before the third ``apb_clk`` edge after ``apb_rst_n`` rises, which waits
+for ``apb_pready``.
 
 ======  =================  ======  ============  =========================================
 Offset  Name               Access  Reset         Fields
@@ -88,7 +94,9 @@ Offset  Name               Access  Reset         Fields
 0x00C   TIMING_GAIN        RW      see below     [3:0] TKP, [11:8] TKI
 0x010   INDEX_THRESHOLD    RW      see below     [23:0] INDEX_THRESHOLD, signed
 0x014   IRQ_ENABLE         RW      0x00000000    [0] index correction, [1] output stall
-0x018   IRQ_STATUS         W1C     0x00000000    [0] index correction, [1] output stall
+0x018   IRQ_STATUS         W1C     0x00000000    [0] index correction, [1] output stall,
+                                                 set once when the output buffer starts to
+                                                 hold the pipeline
 0x020   STATUS             RO      0x00000000    [0] pipeline held for the output buffer,
                                                  [1] waiting for samples
 0x024   SYMBOL_COUNT       RO      0x00000000    decision words written since the core
@@ -117,10 +125,28 @@ registers (0x020 to 0x03C) read the latest snapshot, which the core takes as a w
 so the fields of one read always belong to one snapshot.
 
 IRQ_STATUS bits are set by core events and cleared by writing 1. A set and a clear in
-the same APB cycle leave the bit set.
+the same APB cycle leave the bit set. An interrupt and the snapshot that shows its event
+are not ordered: INDEX_CORRECTIONS can read the old count after IRQ_STATUS[0] is set.
 
 Status
 ~~~~~~
+
+A snapshot's fields belong to symbols counted back from its own SYMBOL_COUNT (S), as
+in the table below. While symbols run, the snapshot can fall in the cycles of a slot
+after the decision write that raised S and before the slot's end, which gives the
+second figure. At rest every field has its first figure.
+
+=================  ===========================  ==================================
+Field              At rest                      While symbols run
+=================  ===========================  ==================================
+BEST_METRIC        after symbol S - 1           after symbol S - 1 or S - 2
+CARRIER_FREQ,      after the detector of        after the detector of symbol S - 9
+TIMING_FREQ        symbol S - 9, the model's    or S - 10, the model's values
+                   value after symbol S - 1     after symbol S - 1 or S - 2
+INDEX_CORRECTIONS  through the window that      through the window that ends at
+                   ends at symbol S - 2 or      symbol S - 2 or earlier, or at
+                   earlier                      S - 3 or earlier
+=================  ===========================  ==================================
 
 STATUS[0] reads 1 while the output buffer holds the pipeline. STATUS[1] reads 1 when the
 last symbol slot that the core decided was lost because the input stage could not supply

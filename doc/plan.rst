@@ -328,6 +328,14 @@ in bits [2i+1:2i] as the Gray code ``d xor (d >> 1)``. Words leave the bit port 
 block order and word order. The output buffer is a ring of 1024 words at address
 (8b + w) mod 1024, and a block becomes readable once all its eight words are written.
 
+When the samples stop, the last four symbols whose samples were taken stay undecided, so
+SYMBOL_COUNT stops four short of them. Block b leaves only once the decision word of
+symbol 64b + 159 is written, in slot 64b + 162, and that slot runs only after
+B + 7 samples have arrived, B being the model's base after symbol 64b + 162 (2j + 2
+after symbol j with no timing step). Without a timing step block b therefore needs
+128b + 333 samples, and the last symbols of a stream come out only after up to 333
+further samples of any value.
+
 Cycle schedule
 --------------
 
@@ -439,7 +447,9 @@ the address and mask inputs to a transition of 0.2 ns and the other inputs to th
 The pipeline stalls at a slot boundary when the next slot would write a decision word
 over one that an unfinished traceback still needs, that is when the symbols written
 less 64 times the oldest unfinished block reach 248. A traceback starts only when the
-output buffer has eight free words.
+output buffer has eight free words. The bit port reads up to four words out of the ring
+ahead of ``bit_ready`` (three in its prefetch buffer and one on ``bit_data``), and frees
+their space in the ring.
 
 The sample FIFO in ``u_input`` and the prefetch buffer of the bit port in ``u_out_fifo``
 are register arrays read by index. Every read whose value is used stays inside its array:
@@ -572,7 +582,8 @@ cycles can leave a mix of old and new bits in the core's copy for up to four cyc
 Each bit is then sampled by one register only, so every reader sees the same value.
 
 While the core is in reset, ``s_axis_tready`` and ``bit_valid`` are low. While the APB
-domain is in reset, ``apb_pready`` is low. An APB access to a status register completes
+domain is in reset, ``apb_pready`` is low. A core event that arrives while the APB domain
+is in reset, up to the second ``apb_clk`` edge after ``apb_rst_n`` rises, is lost. An APB access to a status register completes
 with ``apb_pslverr`` high while the clear from ``rst_n`` is on in the APB domain, which
 covers the core reset with the delays above.
 
