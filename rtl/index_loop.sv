@@ -70,19 +70,15 @@ module index_loop (
     .gated_clk   (control_clk)
   );
 
-  // Delay each symbol's magnitude to the slot of its metric growth
+  // Delay each symbol's magnitude to the slot of its metric growth. The delay needs no
+  // reset: the four slots of metric_wait load all three stages before the window first
+  // reads the last one.
   logic [10:0] magnitude_delay [3];
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude_delay[0] <= '0;
-      magnitude_delay[1] <= '0;
-      magnitude_delay[2] <= '0;
-    end else begin
-      magnitude_delay[0] <= bmu_magnitude;
-      magnitude_delay[1] <= magnitude_delay[0];
-      magnitude_delay[2] <= magnitude_delay[1];
-    end
+  always_ff @(posedge control_clk) begin
+    magnitude_delay[0] <= bmu_magnitude;
+    magnitude_delay[1] <= magnitude_delay[0];
+    magnitude_delay[2] <= magnitude_delay[1];
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin

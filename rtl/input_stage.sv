@@ -448,22 +448,6 @@ module input_stage (
     held_sample <= {read_data[27:16], read_data[11:0]};
   end
 
-  // Estimate the magnitude of both BMU samples
-  logic [9:0] magnitude0;
-  logic [9:0] magnitude1;
-
-  sample_magnitude u_magnitude0 (
-    .sample_i  (r0_i[11:2]),
-    .sample_q  (r0_q[11:2]),
-    .magnitude (magnitude0)
-  );
-
-  sample_magnitude u_magnitude1 (
-    .sample_i  (r1_i[11:2]),
-    .sample_q  (r1_q[11:2]),
-    .magnitude (magnitude1)
-  );
-
   // Hand the symbol to the trellis and the loops
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,7 +457,6 @@ module input_stage (
       bmu_sample1_q <= '0;
       bmu_index5    <= 1'b0;
       bmu_repeat    <= 1'b0;
-      bmu_magnitude <= '0;
       det_sample0_i <= '0;
       det_sample0_q <= '0;
       det_sample1_i <= '0;
@@ -485,7 +468,6 @@ module input_stage (
       bmu_sample1_q <= r1_q[11:2];
       bmu_index5    <= index5;
       bmu_repeat    <= repeated;
-      bmu_magnitude <= {1'b0, magnitude0} + {1'b0, magnitude1};
       // Read unwritten words as 0
       det_sample0_i <= filled ? held_sample[11:0] : 12'd0;
       det_sample0_q <= filled ? held_sample[23:12] : 12'd0;
@@ -493,5 +475,23 @@ module input_stage (
       det_sample1_q <= filled ? read_data[27:16] : 12'd0;
     end
   end
+
+  // Estimate the magnitude of both BMU samples, from the registers that hold them
+  logic [9:0] magnitude0;
+  logic [9:0] magnitude1;
+
+  sample_magnitude u_magnitude0 (
+    .sample_i  (bmu_sample0_i),
+    .sample_q  (bmu_sample0_q),
+    .magnitude (magnitude0)
+  );
+
+  sample_magnitude u_magnitude1 (
+    .sample_i  (bmu_sample1_i),
+    .sample_q  (bmu_sample1_q),
+    .magnitude (magnitude1)
+  );
+
+  assign bmu_magnitude = {1'b0, magnitude0} + {1'b0, magnitude1};
 
 endmodule
