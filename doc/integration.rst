@@ -15,6 +15,13 @@ of commit 4144123, released from commit 5248d8b. Release 1.2 is the layout of co
 a35e313, released from commit 45d0720, and release 1.1 the layout of commit dcc2015,
 released from commit 0449bb2.
 
+The sources after release 1.4 carry a mended index loop, whose decision no longer depends on
+the received amplitude (*Toadflax-DEMOD specification*, section "Index loop"), with the same
+ports, registers and ID. No layout of it has closed yet (*Toadflax-DEMOD*, section "Open
+items"), so these notes stay those of release 1.4. With release 1.4, clear CTRL[2] once the
+block has locked in the right alignment, since its index loop misjudges the alignment a few
+percent off the nominal amplitude.
+
 Changes in release 1.4
 ----------------------
 

@@ -13,9 +13,10 @@ R12, run r07), and for release 1.1 in the branch-metric unit alone (design revie
 R18, run r17), frozen again at commit 87517df. Releases 1.0 and 1.1 kept the first outline.
 Release 1.2 freezes the outline that the floorplan script solves for the netlist of
 87517df: a core of 1973.86 x 1517.76 um and a die of 1994.10 x 1539.52 um (48.06%, run
-r20). The RTL changed after that freeze for release 1.4 alone: release 1.3's register map was
-folded into the sources (run r24) and each SRAM macro got a clock gate (run r25), in the same
-outline.
+r20). The RTL changed after that freeze for releases 1.4 and 1.5: release 1.3's register map
+was folded into the sources (run r24), each SRAM macro got a clock gate (run r25), and the
+index loop weighs its window against the samples' magnitude (runs r27 and r28, not yet laid
+out clean), in the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +305,26 @@ outline.
      - 0 router, 0 DRC
      - 896,475
 
+   * - `r27`_ index loop mend: layout and sign-off (over the starting utilization)
+     - 7a96f57
+     - whole sign-off (power goal open); floorplan check failed
+     - +0.328 (sign-off)
+     - 0.000
+     - +0.086 fast, +0.408 slow
+     - --
+     - 0 router, 0 DRC
+     - 925,026
+
+   * - `r28`_ layout of the mend with the smaller magnitude path (stopped in the load ECO)
+     - ad5e340
+     - load ECO: 3 router markers, no GDS
+     - +0.369 (flow, timing ECO)
+     - 0.000
+     - +0.097 (flow)
+     - --
+     - 3 router (load ECO)
+     - --
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -330,3 +351,5 @@ outline.
 .. _r24: r24_power_baseline.rst
 .. _r25: r25_power_recovery.rst
 .. _r26: r26_release_1_4.rst
+.. _r27: r27_index_loop_mend.rst
+.. _r28: r28_mend_layout_stopped.rst

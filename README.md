@@ -12,6 +12,22 @@ hard block on sky130_fd_sc_hd (an approved subset of it) with six SRAM macros, t
 
 The picture is release 1.4's `final.png`, scaled to 640 pixels (run r26).
 
+**The sources on main are ahead of the latest release.** From commit ad5e340 they carry a
+mended index loop, which weighs each window's growth of the best metric against the
+magnitude of the samples that gave it, so that its decision no longer depends on the
+received amplitude (specification, section "Index loop"; design review, row I1). Release
+1.4's loop compares the growth with INDEX_THRESHOLD alone: at 0.90 of the nominal amplitude
+it corrects a right alignment every third window and leaves a quarter of the symbols wrong,
+and at 1.08 it never corrects a wrong one. The mend passes the model, unit and top-level
+tests and sign-off's function checks in CI (a dry run of CI on ad5e340 passed), and its
+first form passed every sign-off check but the power goal (run r27), but **no layout of the
+mend that CI accepts has closed yet**: `make signoff`
+on main stops in the load ECO with 3 router markers at the lower-left corner of
+`u_out_mem_lo` (run r28), and the mend's first form, which did close, entered placement at
+49.02% of the frozen outline's free core, over the floorplan check's 48 +- 1 points (run
+r27). The release, its figures and the tables below stay those of release 1.4 until a
+layout of the mend closes.
+
 **Release 1.4** is a new full-layer revision in the frozen outline. Its sources carry release
 1.3's function (STATUS[1] and ID 0x54460101) and spend less power: each SRAM macro is clocked
 only in cycles that access it, and the flow sizes cells down after the clock tree where
@@ -54,7 +70,11 @@ only, and each carries a fixed 6 mW):
 | Steady window, output blocks 2 to 183 (46,336 cycles) | 132.856 mW | 128.052 mW |
 | Whole run (52,381 cycles; the configuration without the window) | 126.692 mW | 121.457 mW |
 
-The table gives each target of the requirements against run r26.
+The table gives each target of the requirements against run r26, release 1.4's layout. The
+mend on main adds a row that its layout must still meet: the index decision from 0.90 to
+1.10 of the nominal amplitude, which the model and the RTL meet (no right start corrected,
+every wrong start corrected once, 10 runs of each start at each step of 0.02; case
+`high_amplitude`, 1.08 with the wrong start, matched word for word in the testbench).
 
 | Target | Limit | Measured, release 1.4 (run r26) |
 |---|---|---|
@@ -125,6 +145,13 @@ used but left tied. The [layout flow](flow/README.rst) gives the spare plan, and
 
 ### Open items
 
+- A layout of the index-loop mend on main. Its netlist (73,852 cells, 48.76% entering
+  placement) routes clean, but the timing ECO leaves 4 pins over a slew limit, the worst
+  on a repair inverter 316 um from its driver, and the load ECO's route then fails at the
+  lower-left corner of `u_out_mem_lo`, where the ECO's split buffers crowd the rows (run
+  r28). Until it closes, `make signoff` on main
+  fails, and release 1.4 is the latest layout. Release 1.4 keeps the amplitude fault (design
+  review, row I1); with it, clear CTRL[2] once the block has locked in the right alignment.
 - The power target: 128.052 mW in the steady window against 123.556 mW (run r26,
   `signoff/pending`). The SRAMs' fixed 36 mW, the clock pins of the 7,915 flops, which load
   in every running cycle, and the branch-metric logic, which computes in every cycle of a
@@ -141,8 +168,14 @@ used but left tied. The [layout flow](flow/README.rst) gives the spare plan, and
   reload stable values (see the testbench's known gaps). The sequencer's unit testbench is
   seen failing on three faulty copies of release 1.3's flag (`make check-sequencer-fails`).
 - Known limits of the design, given in the specification: a bit error rate of about
-  1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB, and no
-  explicit check on the spread of the path metrics over a long run.
+  1.5e-2 at 10 dB with ideal synchronization, false index corrections below 12 dB (with
+  the mend 3.6% of windows at 10 dB and 26% at 8 dB, where release 1.4's absolute threshold
+  corrected 11% at 8 dB, because noise raises the magnitude sum), and no explicit check on
+  the spread of the path metrics over a long run.
+- Acquisition with the carrier and timing offsets negated is slow in a few runs: over 100
+  runs of the mended model the largest time to error-free output is 7,866 symbols with the
+  index loop on, and 470 with CTRL[2] clear (reference model, section "Default loop
+  settings").
 - The SRAM data, select and write-enable pins stay under the design's 0.75 ns transition
   limit, since holding them to 0.2 ns did not close in release 1.0 (run r14).
 - The open items of release 1.3's metal-only stage (the frozen check's layer list, the
@@ -160,9 +193,9 @@ tools (see [tools/README.rst](tools/README.rst) for the tool behind each step), 
 |---|---|
 | `make ci` | the test command: model and unit tests with the faulty copies that each must reject (the sequencer's unit testbench among them), the top-level testbench runs with the array bound check, sign-off's function checks with coverage and mutants, the flow through placement with its checks (the used-spare options' stop among them), equivalence, the early sign-off, and the scan and reset checks |
 | `make` | synthesis and layout through placement |
-| `make final` | the layout to GDS, with the cell audit, the hold-buffer share and the spare check |
+| `make final` | the layout to GDS, with the cell audit, the hold-buffer share and the spare check (on main it now stops in the load ECO, see Open items) |
 | `make views` | after `make signoff`: the hand-off views of the signed-off layout (GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC, spare inventory) with sign-off's reports, each view read back |
-| `make signoff` | everything from the sources: one layout, its sign-off and the project's own checks (scan shift and four-state reset on the final netlist, both stops of the load ECO and the used-spare options' stop seen failing, and the power breakdown) |
+| `make signoff` | everything from the sources: one layout, its sign-off and the project's own checks (on main it now stops in the load ECO, see Open items) (scan shift and four-state reset on the final netlist, both stops of the load ECO and the used-spare options' stop seen failing, and the power breakdown) |
 | `make power-breakdown` | sign-off's power by cell kind and top-level unit (`POWER_BASE=RUN` for the change from another run) |
 | `make check-steady-window` | the configuration's power window against the workload run's times (in CI, with its failing copy) |
 | `tb/run_bench.sh` | the top-level testbench runs |
