@@ -19,14 +19,13 @@ received amplitude (specification, section "Index loop"; design review, row I1).
 1.4's loop compares the growth with INDEX_THRESHOLD alone: at 0.90 of the nominal amplitude
 it corrects a right alignment every third window and leaves a quarter of the symbols wrong,
 and at 1.08 it never corrects a wrong one. The mend passes the model, unit and top-level
-tests and sign-off's function checks in CI (a dry run of CI on ad5e340 passed), and its
-first form passed every sign-off check but the power goal (run r27), but **no layout of the
-mend that CI accepts has closed yet**: `make signoff`
-on main stops in the load ECO with 3 router markers at the lower-left corner of
-`u_out_mem_lo` (run r28), and the mend's first form, which did close, entered placement at
-49.02% of the frozen outline's free core, over the floorplan check's 48 +- 1 points (run
-r27). The release, its figures and the tables below stay those of release 1.4 until a
-layout of the mend closes.
+tests and sign-off's function checks in CI. **No layout of it that CI accepts has closed
+yet.** Its first form closed and passed every sign-off check but the power goal, but
+entered placement at 49.02% of the frozen outline's free core, over the floorplan check's
+48 +- 1 points (run r27); the present form enters at 48.76%, and `make signoff` on it stops
+in the load ECO with 3 router markers at the lower-left corner of `u_out_mem_lo` (run r28).
+The release, its figures and the tables below stay those of release 1.4 until a layout of
+the mend closes.
 
 **Release 1.4** is a new full-layer revision in the frozen outline. Its sources carry release
 1.3's function (STATUS[1] and ID 0x54460101) and spend less power: each SRAM macro is clocked
@@ -149,8 +148,8 @@ used but left tied. The [layout flow](flow/README.rst) gives the spare plan, and
   placement) routes clean, but the timing ECO leaves 4 pins over a slew limit, the worst
   on a repair inverter 316 um from its driver, and the load ECO's route then fails at the
   lower-left corner of `u_out_mem_lo`, where the ECO's split buffers crowd the rows (run
-  r28). Until it closes, `make signoff` on main
-  fails, and release 1.4 is the latest layout. Release 1.4 keeps the amplitude fault (design
+  r28). Until it closes, `make signoff` on main fails, and release 1.4 is the latest
+  layout. Release 1.4 keeps the amplitude fault (design
   review, row I1); with it, clear CTRL[2] once the block has locked in the right alignment.
 - The power target: 128.052 mW in the steady window against 123.556 mW (run r26,
   `signoff/pending`). The SRAMs' fixed 36 mW, the clock pins of the 7,915 flops, which load
