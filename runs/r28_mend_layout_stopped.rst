@@ -65,15 +65,26 @@ there. Release 1.4's flow closed the mend's first synthesis (run r27) and releas
 itself; this synthesis leaves more long nets over the slew limit on the global routes (227
 pins against 123), which the flow does not prevent.
 
-Two trials on copies of this build, started from the saved databases and stopped after
-about 15 minutes each, did not close:
+The global route already shows the corner: 542 of its congested tiles lie in the window
+x 1400 to 1600 um, y 450 to 620 um round that corner, against 261 in run r27's, although
+run r28 has fewer congested tiles over the whole core (14,106 against 17,700). This
+synthesis puts more of the branch-metric unit's nets through the corner channel.
+
+Three trials on copies of this build, started from the saved databases, did not close:
 
 - the load ECO without its antenna repair on the global routes before routing (the
   detailed check had found none on the new wires): its route of the two nets wandered
   between 5 and 28 markers;
 - the timing ECO with antenna repair by diodes alone in its rounds: round 1's first
-  antenna pass left 7 violations, and its routes were as slow as before.
+  antenna pass left 7 violations, and its routes were as slow as before (stopped after
+  about 15 minutes);
+- the route stage with a second repair of the nets still over a limit after the setup and
+  slew sizing on the global routes: it repaired 16 nets to setup 0.000 ns, but the hold
+  repair and the incremental global route that follow left 209 pins over the slew limit
+  (worst 2.123 ns) and setup -0.486 ns, and the routed design had 257 pins over the limit
+  and setup +0.032 ns, worse than without it (stopped in the timing ECO).
 
-Neither change is in the flow. What is left open is a layout of the mend that closes: the
-long nets over the slew limit are to be mended before detailed routing, or the ECO's
-buffers kept out of the rows at the macros' corners.
+None of these changes is in the flow. What is left open is a layout of the mend that
+closes. The congestion points at placement: the next trial to judge at global route is a
+partial placement blockage in the rows at the macros' lower corners, so that the corner
+channels keep their tracks for the nets that turn there.
