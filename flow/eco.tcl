@@ -73,21 +73,64 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/eco_hold
 # where the rows were crowded at the time. Routed again into the finished design they mostly
 # take a short path: in run r18, 106 such nets went back, the pins over the slew limit fell
 # from 56 to 6 and setup rose from 0.06 to 0.54 ns.
+# The span is that of the driver, the loads and the ports alone. The antenna repair puts its
+# diodes along the detour, so that a span with them grows with the detour itself: net2673 of
+# run r28 ran 2,774 um between pins 412 um apart, and its diodes 760 um up the east channel
+# gave it a span of 1,183 um, which hid it. Those diodes come off before the net is routed
+# again, and the antenna passes below put diodes where the new wire needs them. The diodes
+# beside the SRAM pins (sram_diode_*) stay.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return -1
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
 set block [ord::get_db_block]
 set detoured {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} continue
-  set box [$net getTermBBox]
   set length [$wire getLength]
-  if {$length > 300000 && $length > 2.5 * ([$box dx] + [$box dy])} {
+  set span [pin_span $net]
+  if {$span >= 0 && $length > 300000 && $length > 2.5 * $span} {
     lappend detoured $net
   }
 }
 global_route -start_incremental
+set diodes 0
 foreach net $detoured {
   odb::dbWire_destroy [$net getWire]
+  set off {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![string match sram_diode_* [$inst getName]]} {
+      lappend off $inst
+    }
+  }
+  foreach inst $off {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
 }
+puts "eco: $diodes antenna diodes taken off the detoured nets"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 for {set pass 1} {$pass <= 3} {incr pass} {

@@ -116,8 +116,47 @@ foreach name $over {
   puts "eco_load: $name buffered by $load_buffer"
 }
 
-# One size up for the drivers of the nets still over the slew limit
-if {[llength $slow_pins]} {
+# A buffer beside each SRAM input pin over the slew limit, taking that pin and its diode
+# The SRAM input pins stand on met4 along the macro's lower edge, behind a row of the other
+# input nets' wires and diodes, and the router can reach one only round the macro: in run r29
+# din0[25] of u_decision_mem_lo was reached over the macro's upper edge and down its east side,
+# 1,713 um of wire for pins 470 um apart, and read 0.843 ns. Its driver, an inverter that the
+# setup repair added, read 0.703 ns two sizes up, still over. With a buffer beside the pin the
+# long wire ends at a cell pin in the rows.
+set macro_buffer sky130_fd_sc_hd__buf_4
+set macro_pins {}
+foreach name $slow_pins {
+  set pin [get_pins [string map {[ \[ ] \]} $name]]
+  set inst [register_inst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [get_property $pin direction] ne "input"} continue
+  set iterm [$inst findITerm [get_name $pin]]
+  set db_net [$iterm getNet]
+  set loads [list $pin]
+  foreach other [$db_net getITerms] {
+    if {[string match sram_diode_* [[$other getInst] getName]]} {
+      lappend loads [get_pins [[$other getInst] getName]/DIODE]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set names [dict create]
+  foreach other [$block getInsts] {
+    dict set names [$other getName] 1
+  }
+  insert_buffer -load_pins $loads -buffer_cell $macro_buffer -location [list $x $y] -buffer_name pin_buffer -net_name pin_net
+  foreach other [$block getInsts] {
+    if {![dict exists $names [$other getName]]} {
+      lappend new_cells $other
+    }
+  }
+  dict set touched [$db_net getName] $db_net
+  lappend macro_pins $name
+  puts "eco_load: $name buffered beside the pin by $macro_buffer"
+}
+
+# One size up for the drivers of the other nets still over the slew limit
+if {[llength $slow_pins] > [llength $macro_pins]} {
   puts "eco_load: [size_slew_drivers 1] drivers of nets over the slew limit one size up"
 }
 foreach inst [$block getInsts] {
