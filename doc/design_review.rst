@@ -362,8 +362,8 @@ last column names the check exactly, and says where a check is not yet in place.
        ``high_amplitude`` in bench run ``random_gaps +seed=2``, which the RTL must
        match word for word; the front-end unit testbench, A against the model after
        every symbol; a sweep of the model from 0.90 to 1.10 (run r27). Sign-off of
-       the first form's layout passed bench (16 of 16) and netlist simulation (24 of
-       24) (run r27); no layout of the present form has closed (run r28).
+       release 1.5's layout passed bench (16 of 16) and netlist simulation (24 of 24),
+       ``high_amplitude`` matched by the routed netlist among them (run r29).
 
 The SRAMs' address and mask pins carry a 0.04 ns transition limit that no approved
 driver meets. The flow times them against a run-time copy of the macro Liberty

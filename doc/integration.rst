@@ -5,38 +5,36 @@ Toadflax-DEMOD is delivered as a hard block for the ground receiver chip, one pe
 between the digital down-converter (west) and the LDPC decoder (east). This page is
 for you if you place the block, close timing to it, or connect its test ports.
 
-These notes give release 1.4, a new full-layer revision in release 1.3's outline: the layout
-of commit ca51b3c, released from commit ad5a1ca (tag ``release-1.4``), built and checked from
-an empty build folder (run r26). Release 1.4 is not signed off: its sign-off passed every
-check but the goals, where release 1.4's power goal (7% under release 1.3 in the workload's
-steady window) is open, and the block is released with it open (Power). The previous
-release, 1.3, is release 1.2's layout changed in the metal layers alone, the changed layout
-of commit 4144123, released from commit 5248d8b. Release 1.2 is the layout of commit
+These notes give release 1.5, a new full-layer revision in release 1.3's outline: the layout
+of commit 1bd8e59, built and checked from an empty build folder (run r29) and released from
+the commit that adds these notes (tag ``release-1.5``). Release 1.5 is not signed off: its
+sign-off passed every check but the goals, where release 1.4's power goal (7% under release
+1.3 in the workload's steady window) is open, and the block is released with it open
+(Power). The previous release, 1.4, is the layout of commit ca51b3c, released from commit
+ad5a1ca. Release 1.3 is release 1.2's layout changed in the metal layers alone, the changed
+layout of commit 4144123, released from commit 5248d8b. Release 1.2 is the layout of commit
 a35e313, released from commit 45d0720, and release 1.1 the layout of commit dcc2015,
 released from commit 0449bb2.
 
-The sources after release 1.4 carry a mended index loop, whose decision no longer depends on
-the received amplitude (*Toadflax-DEMOD specification*, section "Index loop"), with the same
-ports, registers and ID. No layout of it has closed yet (*Toadflax-DEMOD*, section "Open
-items"), so these notes stay those of release 1.4. With release 1.4, clear CTRL[2] once the
-block has locked in the right alignment, since its index loop misjudges the alignment a few
-percent off the nominal amplitude.
-
-Changes in release 1.4
+Changes in release 1.5
 ----------------------
 
-For firmware nothing changes: the registers are release 1.3's, and ID reads 0x54460101,
-whose low byte is the revision of the register map (*Toadflax-DEMOD interface*, sections
-"Status" and "Identifier"). STATUS[1] reads 1 while the last symbol slot that the core
-decided was lost for want of samples; at symbol rates below the maximum it is set in
-ordinary operation.
+The index loop now weighs each window's growth of the best metric against the magnitude of
+the samples that gave it, so that its decision no longer depends on the received amplitude
+(*Toadflax-DEMOD specification*, section "Index loop"). Release 1.4's loop misjudged the
+alignment a few percent off the nominal amplitude, and with it you had to clear CTRL[2] once
+the block had locked; release 1.5 keeps the right alignment and corrects a wrong one from
+0.90 to 1.10 of the nominal amplitude.
+
+For firmware the registers are those of releases 1.3 and 1.4, and ID reads 0x54460101, whose
+low byte is the revision of the register map (*Toadflax-DEMOD interface*, sections
+"Registers" and "Identifier"). INDEX_THRESHOLD keeps its field and reset value, and is the
+threshold at the nominal amplitude; the loop scales it with the received amplitude.
 
 For you as integrator, the ports, the pin shapes and positions, the outline, the power grid
 and the timing budgets are those of release 1.3, and every mask is new: the block was
-synthesized and laid out again. Each SRAM macro now has a clock gate, so its clock runs only
-in cycles that access it, and many logic cells are smaller. No spare cell is used, so all
-1,003 are free. The clock arrivals and chain lengths below are this layout's, and the power
-is lower (Power).
+synthesized and laid out again. No spare cell is used, so all 1,003 are free. The clock
+arrivals and chain lengths below are this layout's, and the power is slightly lower (Power).
 
 Views
 -----
@@ -152,18 +150,18 @@ Kind        Instances  Cells
 ==========  =========  ==========================================================
 tap         19,604     ``tapvpwrvgnd_1``
 tie         249        ``conb_1``, 59 of them the spare clusters' tie cells
-fill        23,862     ``fill_*``
-decap       48,583     ``decap_*``
-clock       5,286      clock buffers and inverters, clock gates and their copies
-hold/delay  87         ``dlygate4sd3_1``
-antenna     391        ``diode_2``, 194 of them beside the SRAM inputs
-scan flop   8,033      ``sdf*``, ``sedf*``: 7,915 on the chains and 118 spares
-buffer      27,286     ``buf_*``, ``inv_*``, 236 of them spares
-logic       57,620     every other approved cell, 590 of them spares
+fill        22,673     ``fill_*``
+decap       47,024     ``decap_*``
+clock       4,196      clock buffers and inverters, clock gates and their copies
+hold/delay  46         ``dlygate4sd3_1``
+antenna     371        ``diode_2``, 194 of them beside the SRAM inputs
+scan flop   8,084      ``sdf*``, ``sedf*``: 7,966 on the chains and 118 spares
+buffer      27,265     ``buf_*``, ``inv_*``, 236 of them spares
+logic       58,862     every other approved cell, 590 of them spares
 SRAM        6          the three SRAM macros
 ==========  =========  ==========================================================
 
-The table gives the final DEF of run r26, which has 191,007 instances and none outside the
+The table gives the final DEF of run r29, which has 188,380 instances and none outside the
 list.
 
 Placement and pins
@@ -230,7 +228,7 @@ SRAM's ``vccd1`` and ``vssd1`` are on ``VPWR`` and ``VGND``.
 
 The requirements allow a static drop of 3% on each rail, and the block's drop adds to that
 of your grid. Sign-off fed each rail at all of its met5 shapes with ideal supplies and read
-the following in run r26, so the chip grid may drop 2.8% at the straps:
+the following in run r29, so the chip grid may drop 2.8% at the straps:
 
 ======  ===========  =======
 Rail    Worst drop   Share
@@ -241,41 +239,41 @@ VGND    2.65 mV      0.15%
 
 These drops and the block's power are estimates, because the SRAMs' power is taken as 6 mW
 each from their typical views. At the typical corner, with sign-off's workload run, the block
-takes 128.052 mW in the steady window (output blocks 2 to 183, 46,336 cycles of running slots)
-and 121.457 mW over the whole run, which also holds reset, register checks and the drain
-(release 1.3: 132.856 and 126.692 mW). Budget the steady figure for sustained decoding. By cell
-kind and by unit, in the steady window (run r26, against release 1.3 in run r24):
+takes 127.100 mW in the steady window (output blocks 2 to 183, 46,336 cycles of running slots)
+and 120.481 mW over the whole run, which also holds reset, register checks and the drain
+(release 1.4: 128.052 and 121.457 mW). Budget the steady figure for sustained decoding. By cell
+kind and by unit, in the steady window (run r29, against release 1.4 in run r26):
 
 =========================  =========  =========  =========
-Cell kind                   1.3 (mW)   1.4 (mW)     Change
+Cell kind                   1.4 (mW)   1.5 (mW)     Change
 =========================  =========  =========  =========
-clock buffers and nets        11.019     10.768     -0.251
-clock gates                    1.032      1.195     +0.163
-flops                         19.629     19.717     +0.088
-logic                         54.741     55.201     +0.460
-hold buffers                   0.060      0.086     +0.026
-SRAMs, 6 mW each included     46.371     41.085     -5.286
-spares                         0.004      0.000     -0.004
+clock buffers and nets        10.768     10.593     -0.175
+clock gates                    1.195      1.000     -0.195
+flops                         19.717     19.754     +0.037
+logic                         55.201     54.607     -0.594
+hold buffers                   0.086      0.056     -0.030
+SRAMs, 6 mW each included     41.085     41.089     +0.004
+spares                         0.000      0.000      0.000
 =========================  =========  =========  =========
-Total                        132.856    128.052     -4.804
+Total                        128.052    127.100     -0.952
 =========================  =========  =========  =========
 
 ==============================  =========  =========  =========
-Unit                             1.3 (mW)   1.4 (mW)     Change
+Unit                             1.4 (mW)   1.5 (mW)     Change
 ==============================  =========  =========  =========
-top level                          36.654     37.588     +0.934
-``u_bmu``                          30.238     30.652     +0.414
-``u_acs_array``                     8.693      8.614     -0.079
-``u_sample_mem_a``, ``_b``         16.547     14.356     -2.191
-``u_decision_mem_lo``, ``_hi``     15.372     15.049     -0.323
-``u_out_mem_lo``, ``_hi``          14.964     12.229     -2.735
-``u_input``                         5.285      4.692     -0.593
-``u_regex``                         1.972      1.903     -0.069
-``u_loops``                         1.549      1.494     -0.055
-``u_traceback``                     1.067      0.961     -0.106
-other units                         0.515      0.516     +0.001
+top level                          37.588     36.511     -1.077
+``u_bmu``                          30.652     30.611     -0.041
+``u_acs_array``                     8.614      8.573     -0.041
+``u_sample_mem_a``, ``_b``         14.356     14.358     +0.002
+``u_decision_mem_lo``, ``_hi``     15.049     15.040     -0.009
+``u_out_mem_lo``, ``_hi``          12.229     12.232     +0.003
+``u_input``                         4.692      4.827     +0.135
+``u_regex``                         1.903      1.855     -0.048
+``u_loops``                         1.494      1.640     +0.146
+``u_traceback``                     0.961      0.924     -0.037
+other units                         0.516      0.529     +0.013
 ==============================  =========  =========  =========
-Total                             132.856    128.052     -4.804
+Total                             128.052    127.100     -0.952
 ==============================  =========  =========  =========
 
 The rows are rounded, so a column may miss its total by a few microwatts. "Other units" are
@@ -292,32 +290,31 @@ Clocks and resets
 ``clk`` (78 MHz, ``core_clk``) and ``apb_clk`` (25 MHz) are asynchronous. The budgets below
 assume 0.4 ns of setup and 0.05 ns of hold uncertainty on each clock beyond the block's own
 5% derate on cells and wires. The block's clock trees give these arrivals at the register
-clock pins in run r26 (ns, from the clock pin, derates included):
+clock pins in run r29 (ns, from the clock pin, derates included):
 
 =========  ==============  =====  =====  =====  =====
 Clock      Corner          Min    Mean   Max    Skew
 =========  ==============  =====  =====  =====  =====
-core_clk   ss_100C_1v60    3.966  4.265  4.629  0.663
-core_clk   tt_025C_1v80    2.199  2.359  2.540  0.341
-core_clk   ff_n40C_1v95    1.433  1.530  1.646  0.213
-apb_clk    ss_100C_1v60    1.594  1.652  1.674  0.080
-apb_clk    tt_025C_1v80    0.857  0.892  0.908  0.051
-apb_clk    ff_n40C_1v95    0.562  0.588  0.600  0.038
+core_clk   ss_100C_1v60    4.192  4.412  4.575  0.382
+core_clk   tt_025C_1v80    2.325  2.434  2.505  0.179
+core_clk   ff_n40C_1v95    1.508  1.573  1.616  0.108
+apb_clk    ss_100C_1v60    1.602  1.645  1.669  0.067
+apb_clk    tt_025C_1v80    0.875  0.894  0.902  0.027
+apb_clk    ff_n40C_1v95    0.576  0.593  0.600  0.024
 =========  ==============  =====  =====  =====  =====
 
-The ``core_clk`` mean is 0.26 ns later at ss than in release 1.3 (4.006 ns) and the skew
-0.27 ns wider (0.392 ns); the ``apb_clk`` mean is 25 ps later (1.627 ns). The Liberty views
-carry the new latencies.
+The ``core_clk`` mean is 0.15 ns later at ss than in release 1.4 (4.265 ns) and the skew
+0.28 ns narrower (0.663 ns); the ``apb_clk`` mean is 7 ps earlier (1.652 ns). The Liberty
+views carry the new latencies.
 
-Of the 7,648 registers of the core tree 97% sit behind clock gates, and every branch is
-balanced to the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
+The core tree has 7,699 register clock pins, and every branch, gated or not, is balanced to
+the deepest. Release 1.0 bounded the tree wires to 300 um and its core tree
 came out at 5.83 ns mean at ss with 0.76 ns of skew (run r15). Release 1.1 drops the bound,
-which its smaller branch-metric unit allows (run r18), and releases 1.2 and 1.4 build it with
-the same settings (runs r21 and r26). The spare flops have their clock tied low and are no
-sinks of it. The layout's own report gives the core tree 0.28 ns of skew at ss after the
-clock-tree stage and 0.68 ns on the final layout (run r26); the rest comes from the routed
-clock wires and from the six clock nets that the layout's last step split by a buffer to
-bring their pins' slew under 0.22 ns, and the run did not separate the two. Each SRAM's
+which its smaller branch-metric unit allows (run r18), and releases 1.2, 1.4 and 1.5 build it
+with the same settings (runs r21, r26 and r29). The spare flops have their clock tied low and
+are no sinks of it. The layout's own report gives the core tree 0.26 ns of skew at ss after
+the clock-tree stage and 0.40 ns on the final layout (run r29), where no clock net needed a
+split buffer; the rest comes from the routed clock wires. Each SRAM's
 clock now passes a clock gate. Balance your own clock tree to the mean arrival at the corner
 you close at, because the port budgets count from it.
 
@@ -364,12 +361,12 @@ domain:
 ======  ========  ========
 Chain   Clock     Flops
 ======  ========  ========
-0 to 7  clk       956 each
+0 to 7  clk       962 or 963
 8       apb_clk   267
 ======  ========  ========
 
-The chains hold release 1.4's 7,915 flops, ``input_wait`` and its snapshot and copy among
-them, and no spare flop (run r26).
+The chains hold release 1.5's 7,966 flops (chains 2, 5 and 7 hold 963), ``input_wait`` and
+its snapshot and copy among them, and no spare flop (run r29).
 
 ``scan_en`` turns every clock gate on, and ``test_mode`` bypasses the reset
 synchronizers, so the reset pins control every flop during capture. Hold ``scan_en`` and ``test_mode`` at 0 in
@@ -389,18 +386,18 @@ input transition of 0.04 ns. Every setup, hold and access figure through an SRAM
 slow and fast corners and at any slower edge, is read by extrapolation with a 10% derate,
 and is an estimate until the memories are characterized. The layout holds the address and
 mask pins to 0.2 ns and the other SRAM inputs to the design's 0.75 ns. The worst
-transitions at the slow corner in run r26, over the six macros (``reports/sram_pins.txt``
+transitions at the slow corner in run r29, over the six macros (``reports/sram_pins.txt``
 in the views gives each macro):
 
 ==========================  ========  ===========
 Pins                        Limit     Worst
 ==========================  ========  ===========
-``addr0``                   0.2 ns    0.166 ns
-``wmask0``                  0.2 ns    0.001 ns
-``din0``                    0.75 ns   0.549 ns
-``csb0``                    0.75 ns   0.363 ns
-``web0``                    0.75 ns   0.367 ns
-``clk0``                    0.75 ns   0.157 ns
+``addr0``                   0.2 ns    0.184 ns
+``wmask0``                  0.2 ns    0.002 ns
+``din0``                    0.75 ns   0.582 ns
+``csb0``                    0.75 ns   0.455 ns
+``web0``                    0.75 ns   0.430 ns
+``clk0``                    0.75 ns   0.172 ns
 ==========================  ========  ===========
 
 Each macro's ``clk0`` now comes from its own clock gate, which lets the clock through only in
@@ -415,7 +412,7 @@ of function can be made in the metal layers alone. Each cluster holds two ``sdfr
 each of ``inv_2``, ``buf_2``, ``nand2_2`` and ``nor2_2``, one each of ``and2_2``,
 ``or2_2``, ``mux2_2``, ``xor2_1``, ``a21oi_1`` and ``o21ai_1``, and a ``conb_1`` tie cell, on
 two rows. The clusters stand on a 12 x 8 grid over the core, off the macros and their halos,
-and every register of the block lies within 250 um of one (184 um at most in this layout).
+and every register of the block lies within 250 um of one (186.6 um at most in this layout).
 A drive-2 spare reaches that far without a repeater at the design's 0.75 ns slew limit.
 
 Every input of a cluster, the flops' clock, reset, scan and data pins included, is tied to
@@ -428,8 +425,8 @@ spare with its place, and ``make views`` writes it only after
 ``scripts/spare_inventory.py`` has found every planned spare present, fixed where it was
 planned, tied and unused. The cells are named ``spare_cCOLUMN_rROW_CELL_N``.
 
-Release 1.3 used 11 of them on release 1.2's layout. Release 1.4 carries that function in
-its own logic, so it uses none, and ``make views`` writes the inventory of all 1,003 after
+Release 1.3 used 11 of them on release 1.2's layout. Releases 1.4 and 1.5 carry that
+function in their own logic, so they use none, and ``make views`` writes the inventory of all 1,003 after
 checking that each is present, fixed where planned, tied and unused.
 
 What is not signed off
@@ -440,11 +437,11 @@ What is not signed off
 * SRAM timing, SRAM power and the IR drop are estimates from typical-only views.
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not checked.
 * The timing models are written in mode ``func`` only, and leave out exceptions with
-  ``-through`` or ``-to``. The read-back finds them from 0.161 ns more pessimistic than
-  flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.019 ns
-  more optimistic at one port (run r26).
+  ``-through`` or ``-to``. The read-back finds them from 0.165 ns more pessimistic than
+  flat timing at ss, since the chip's 5% derate gets no common-path credit there, to 0.017 ns
+  more optimistic at one port (run r29).
 * Release 1.4's power goal, 7% under release 1.3 in the workload's steady window, is open:
-  128.052 mW against 123.556 mW.
+  release 1.5 reads 127.100 mW against 123.556 mW.
 * The mode SDCs set the port budgets through a helper of the sign-off command.
   ``toadflax_demod_func_flat.sdc`` in the views holds the same constraints as the timer
   read them, with reference clock pins in place of the helper.

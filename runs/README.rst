@@ -15,8 +15,8 @@ Release 1.2 freezes the outline that the floorplan script solves for the netlist
 87517df: a core of 1973.86 x 1517.76 um and a die of 1994.10 x 1539.52 um (48.06%, run
 r20). The RTL changed after that freeze for releases 1.4 and 1.5: release 1.3's register map
 was folded into the sources (run r24), each SRAM macro got a clock gate (run r25), and the
-index loop weighs its window against the samples' magnitude (runs r27 and r28, not yet laid
-out clean), in the same outline.
+index loop weighs its window against the samples' magnitude (runs r27 to r29, release 1.5),
+in the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,16 @@ out clean), in the same outline.
      - 3 router (load ECO)
      - --
 
+   * - `r29`_ release 1.5: the two ECO changes, sign-off from an empty build, views
+     - 1bd8e59 built
+     - whole sign-off (power goal open), views
+     - +0.618 (sign-off)
+     - 0.000
+     - +0.075 fast, +0.405 slow
+     - --
+     - 0 router, 0 DRC
+     - 903,316
+
 .. _r01: r01_first_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_long_paths.rst
@@ -353,3 +363,4 @@ out clean), in the same outline.
 .. _r26: r26_release_1_4.rst
 .. _r27: r27_index_loop_mend.rst
 .. _r28: r28_mend_layout_stopped.rst
+.. _r29: r29_release_1_5.rst
