@@ -7,7 +7,7 @@ for you if you place the block, close timing to it, or connect its test ports.
 
 These notes give release 1.5, a new full-layer revision in release 1.3's outline: the layout
 of commit 1bd8e59, built and checked from an empty build folder (run r29) and released from
-the commit that adds these notes (tag ``release-1.5``). Release 1.5 is not signed off: its
+commit 143f049 (tag ``release-1.5``). Release 1.5 is not signed off: its
 sign-off passed every check but the goals, where release 1.4's power goal (7% under release
 1.3 in the workload's steady window) is open, and the block is released with it open
 (Power). The previous release, 1.4, is the layout of commit ca51b3c, released from commit
@@ -23,8 +23,10 @@ The index loop now weighs each window's growth of the best metric against the ma
 the samples that gave it, so that its decision no longer depends on the received amplitude
 (*Toadflax-DEMOD specification*, section "Index loop"). Release 1.4's loop misjudged the
 alignment a few percent off the nominal amplitude, and with it you had to clear CTRL[2] once
-the block had locked; release 1.5 keeps the right alignment and corrects a wrong one from
-0.90 to 1.10 of the nominal amplitude.
+the block had locked. With release 1.5's loop the reference model keeps the right alignment
+and corrects a wrong one at every step of 0.02 from 0.90 to 1.10 of the nominal amplitude
+(10 runs of each start at each step), and the block's routed netlist matches the model word
+for word on a stream at 1.08 with the wrong start.
 
 For firmware the registers are those of releases 1.3 and 1.4, and ID reads 0x54460101, whose
 low byte is the revision of the register map (*Toadflax-DEMOD interface*, sections

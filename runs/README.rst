@@ -325,9 +325,9 @@ in the same outline.
      - 3 router (load ECO)
      - --
 
-   * - `r29`_ release 1.5: the two ECO changes, sign-off from an empty build, views
-     - 1bd8e59 built
-     - whole sign-off (power goal open), views
+   * - `r29`_ release 1.5: the two ECO changes, sign-off from an empty build, release bars, views
+     - 1bd8e59 built, release-1.5 released
+     - whole sign-off (power goal open), release bars, views
      - +0.618 (sign-off)
      - 0.000
      - +0.075 fast, +0.405 slow

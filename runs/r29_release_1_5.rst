@@ -1,7 +1,8 @@
 r29: release 1.5
 ================
 
-Release 1.5 is the index loop's mend (runs r27 and r28) laid out in the frozen outline. Run
+Release 1.5 is the index loop's mend (runs r27 and r28) laid out in the frozen outline, released
+from commit 143f049 (tag ``release-1.5``). Run
 r28's netlist entered placement inside the floorplan check (48.76%) but stopped in the load
 ECO. This run finds why, changes the two ECO stages, and builds and signs off commit 1bd8e59
 from an empty build folder.
@@ -262,6 +263,24 @@ apb_clk    ss_100C_1v60    1.602  1.645  1.669  0.067
 apb_clk    tt_025C_1v80    0.875  0.894  0.902  0.027
 apb_clk    ff_n40C_1v95    0.576  0.593  0.600  0.024
 =========  ==============  =====  =====  =====  =====
+
+``make views`` on the release commit found every view up to date and rebuilt none.
+
+Release bars
+------------
+
+On release commit 143f049, which adds only documents, the picture and the figures of this
+run to 1bd8e59, in the same build folder, with the locked limits beside the clone::
+
+    signoff run signoff/toadflax_demod.toml --release -j 6 --out build/signoff/release -D build=build
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail power_mw: 127.1 (at most 123.56) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL toadflax_demod (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+A release run takes the pending goal as failed. Every other check passed again, the lock
+and the record of the 16 figures among them, with the same figures as above.
 
 The worst SRAM pin transitions at ss are ``addr0`` 0.184, ``wmask0`` 0.002, ``din0`` 0.582,
 ``csb0`` 0.455, ``web0`` 0.430 and ``clk0`` 0.172 ns.

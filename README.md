@@ -18,18 +18,22 @@ magnitude of the samples that gave it, so that its decision no longer depends on
 received amplitude (specification, section "Index loop"; design review, row I1). Release
 1.4's loop compared the growth with INDEX_THRESHOLD alone: at 0.90 of the nominal amplitude
 it corrected a right alignment every third window and left a quarter of the symbols wrong,
-and at 1.08 it never corrected a wrong one. Release 1.5 decides right from 0.90 to 1.10 of
-the nominal amplitude. Its flow judges a detoured net by its pins alone in the timing ECO
+and at 1.08 it never corrected a wrong one. With release 1.5's loop the reference model
+decides right at every step of 0.02 from 0.90 to 1.10 of the nominal amplitude (run r27), and
+the RTL and the routed netlist match the model word for word on case `high_amplitude` (1.08,
+wrong start; run r29). Its flow judges a detoured net by its pins alone in the timing ECO
 and buffers an SRAM input pin over the slew limit beside the pin in the load ECO, which
 closed the mend's netlist inside the floorplan check (48.76% entering placement; runs r28
-and r29). It is the layout of commit 1bd8e59, released from the commit that adds these
-documents and the recorded figures (tag `release-1.5`).
+and r29). It is the layout of commit 1bd8e59, released from commit 143f049 (tag `release-1.5`),
+which adds only documents and the recorded figures.
 
 Release 1.5 is **not signed off**, because its power goal is open. On a fresh clone with an
 empty build folder and the locked limits beside it, `make signoff` gave SIGNOFF OPEN: 28
 checks passed, the lock among them, and the goals check passed two of its three items and
 left `power_mw` open, which `signoff/pending` lists. The project's own checks passed with it
-(run r29). Release 1.5 is released with the power target open, since it passes every other
+(run r29). The release sign-off (`--release`) on 143f049 gave SIGNOFF FAIL: 29 checks passed,
+the lock and the record among them, and the goals failed, since a release run takes the
+pending goal as failed. Release 1.5 is released with the power target open, since it passes every other
 check and spends less power than release 1.4.
 
 The power target is **open**. In the workload's steady window the block reads 127.100 mW at
@@ -204,8 +208,8 @@ make views
 ```
 
 `make signoff` there took 45 min on 8 threads (run r29), and its verdict is SIGNOFF OPEN
-while the power goal is open. The release tags are local, so check out the release commit
-that run r29's record names where `release-1.5` is absent.
+while the power goal is open. The release tags are local, so check out commit 143f049 where
+`release-1.5` is absent.
 
 ### Rebuilding release 1.4
 
