@@ -19,14 +19,12 @@ released from commit 0449bb2.
 Changes in release 1.5
 ----------------------
 
-The index loop now weighs each window's growth of the best metric against the magnitude of
-the samples that gave it, so that its decision no longer depends on the received amplitude
-(*Toadflax-DEMOD specification*, section "Index loop"). Release 1.4's loop misjudged the
-alignment a few percent off the nominal amplitude, and with it you had to clear CTRL[2] once
-the block had locked. With release 1.5's loop the reference model keeps the right alignment
-and corrects a wrong one at every step of 0.02 from 0.90 to 1.10 of the nominal amplitude
-(10 runs of each start at each step), and the block's routed netlist matches the model word
-for word on a stream at 1.08 with the wrong start.
+The index decision no longer depends on the received amplitude: the loop now weighs each
+window's growth of the best metric against the magnitude of the samples that gave it
+(*Toadflax-DEMOD specification*, section "Index loop"). The reference model keeps the right
+alignment and corrects a wrong one at every step of 0.02 from 0.90 to 1.10 of the nominal
+amplitude (10 runs of each start at each step), and the block's routed netlist matches the
+model word for word on a stream at 1.08 with the wrong start.
 
 For firmware the registers are those of releases 1.3 and 1.4, and ID reads 0x54460101, whose
 low byte is the revision of the register map (*Toadflax-DEMOD interface*, sections

@@ -44,11 +44,10 @@ release 1.4 set out to recover. The goal stands in the configuration and its row
 
 For firmware the registers and ID 0x54460101 are those of releases 1.3 and 1.4. INDEX_THRESHOLD
 keeps its field and reset value, and its meaning at the nominal amplitude; away from it the
-threshold now scales with the samples' magnitude (interface, section "Registers"). The
-advice to clear CTRL[2] once the block has locked, which release 1.4 needed, no longer
-applies. For the chip's integrator the pins, their places, the outline, the power grid and
-the timing budgets are those of release 1.3, and every mask is new; no spare cell is used,
-so all 1,003 are free. The [integration notes](doc/integration.rst) give the power
+threshold now scales with the samples' magnitude (interface, section "Registers"). For the
+chip's integrator the pins, their places, the outline, the power grid and the timing budgets
+are those of release 1.3, and every mask is new; no spare cell is used, so all 1,003 are
+free. The [integration notes](doc/integration.rst) give the power
 breakdown, the new clock arrivals and the chain lengths.
 
 Release 1.4 is the layout of commit ca51b3c, released from commit ad5a1ca (run r26), with
