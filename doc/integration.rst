@@ -254,7 +254,7 @@ logic                         55.201     54.607     -0.594
 hold buffers                   0.086      0.056     -0.030
 SRAMs, 6 mW each included     41.085     41.089     +0.004
 spares                         0.000      0.000      0.000
-=========================  =========  =========  =========
+-------------------------  ---------  ---------  ---------
 Total                        128.052    127.100     -0.952
 =========================  =========  =========  =========
 
@@ -272,7 +272,7 @@ top level                          37.588     36.511     -1.077
 ``u_loops``                         1.494      1.640     +0.146
 ``u_traceback``                     0.961      0.924     -0.037
 other units                         0.516      0.529     +0.013
-==============================  =========  =========  =========
+------------------------------  ---------  ---------  ---------
 Total                             128.052    127.100     -0.952
 ==============================  =========  =========  =========
 

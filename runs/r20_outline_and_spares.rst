@@ -14,21 +14,22 @@ What moved
 The floorplan script and its settings are those of release 1.1; only the held core changed
 (commit 742eafd), from 1988.12 x 1528.64 um to the netlist's own 1973.86 x 1517.76 um.
 
-=============================  ==========================  ==========================
-Item                           release 1.1                 release 1.2
-=============================  ==========================  ==========================
-die                            2008.36 x 1550.40 um        1994.10 x 1539.52 um
-core                           1988.12 x 1528.64 um        1973.86 x 1517.76 um
-free core (less macro halos)   1,564,524 um2               1,521,250 um2
-utilization entering placement 46.80%                      48.06%
-column A (sample memories)     x 30.36, y 619.26 / 1102.26 x 30.36, y 605.46 / 1088.46
-column B (decision memories)   x 878.14, y 659.00 / 1121.30 x 870.78, y 645.20 / 1107.50
-column C (output buffer)       x 1522.60, y 561.74 / 1072.34 x 1508.34, y 547.94 / 1058.54
-channels A-B and B-C           164.68 and 164.68 um wide   157.32 and 157.78 um wide
-APB port and ``irq``           5 to 30% of the south edge  the same fractions: 108.8 to 602.3 um
-``clk`` and ``rst_n``          40 to 60%                   the same fractions: 799.7 to 1194.4 um
-rows                           cut around the same halos and strips, 20 um pieces dropped
-=============================  ==========================  ==========================
+===============================  ==============================  ============================
+Item                             release 1.1                     release 1.2
+===============================  ==============================  ============================
+die                              2008.36 x 1550.40 um            1994.10 x 1539.52 um
+core                             1988.12 x 1528.64 um            1973.86 x 1517.76 um
+free core (less macro halos)     1,564,524 um2                   1,521,250 um2
+utilization entering placement   46.80%                          48.06%
+column A (sample memories)       x 30.36, y 619.26 / 1102.26     x 30.36, y 605.46 / 1088.46
+column B (decision memories)     x 878.14, y 659.00 / 1121.30    x 870.78, y 645.20 / 1107.50
+column C (output buffer)         x 1522.60, y 561.74 / 1072.34   x 1508.34, y 547.94 / 1058.54
+channels A-B and B-C             164.68 and 164.68 um wide       157.32 and 157.78 um wide
+APB port and ``irq``             5 to 30% of the south edge      the same fractions: 108.8 to 602.3 um
+``clk`` and ``rst_n``            40 to 60%                       the same fractions: 799.7 to 1194.4 um
+rows                             cut around halos and strips,    the same
+                                 20 um pieces dropped
+===============================  ==============================  ============================
 
 Macro positions are the lower-left corners of the lower and upper macro in um. Every macro
 moved 13.8 um down (two steps of the 6.9 um grid of their top edges), column B 7.4 um and
@@ -69,18 +70,18 @@ stage: the spares do not change the congestion.
 Trials
 ------
 
-=====  ================================================  ==========  ==========  ==========
-Trial  Change                                            global      routed      after ECO
-                                                         routes,     (setup,     (setup,
-                                                         repaired    slew pins)  slew pins)
-=====  ================================================  ==========  ==========  ==========
-t1     release 1.1's flow, no spares                     -0.687 ns   -0.347, 219 -0.346, 30
-t2     release 1.1's flow with the spares                -1.322 ns   -0.585, 210 -0.562, 103
-t3     t2, slew drivers upsized before the slew repair   -0.750 ns   stopped     --
-t4     t2, drivers upsized with the margin, buffers      -0.553 ns   stopped     --
+=====  ================================================  ==========  ============  ==========
+Trial  Change                                            global      routed        after ECO
+                                                         routes,     (setup,       (setup,
+                                                         repaired    slew pins)    slew pins)
+=====  ================================================  ==========  ============  ==========
+t1     release 1.1's flow, no spares                     -0.687 ns   -0.347, 219   -0.346, 30
+t2     release 1.1's flow with the spares                -1.322 ns   -0.585, 210   -0.562, 103
+t3     t2, slew drivers upsized before the slew repair   -0.750 ns   stopped       --
+t4     t2, drivers upsized with the margin, buffers      -0.553 ns   stopped       --
        only on nets still over a limit
-t5     t4, setup repair a few cells at a time            -0.291 ns   -0.122, 160 +0.073, 0
-=====  ================================================  ==========  ==========  ==========
+t5     t4, setup repair a few cells at a time            -0.291 ns   -0.122, 160   +0.073, 0
+=====  ================================================  ==========  ============  ==========
 
 Two settings were tried first and changed nothing: ``-routability_driven`` on the timed
 placement (the placer already swells cells in congested bins, GPL-0079, up to a density of
